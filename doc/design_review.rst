@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each worked concrete cases
+through it. A second reading of the plan followed with five more cases (rows
+12 to 16). The table keeps every finding, the fix that is now in the plan and
+the specification (``doc/plan.rst``, ``doc/interface.rst``), and the bench run
+or flow run that covers it. Bench runs are named by their plusargs
+(``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One busy bit per register is cleared by the first of several writes in
+       flight. Ten chained MACs to v4 issue in cycles 0 to 9 and a store of
+       v4 follows: the first write report frees v4 and the store reads the
+       sum after six MACs. A load's first half frees its register too early.
+     - serious
+     - The scoreboard counts outstanding writes per register (one per integer
+       result, one per FP32 element, two per load) and frees it at zero.
+     - top bench ``test=directed``: a MAC chain followed at once by a store
+       and by an add of its vd, a load followed at once by a reader, an FP32
+       operation followed at once by a reader
+   * - 2
+     - The accumulator forwarding rule did not say "immediately". In a G = 4
+       chain array 0 receives v4, v6, v4 and the third MAC adds into v6's
+       sum. Threads interleaved on one array fail the same way.
+     - serious
+     - A MAC chains only when the micro-operation fired just before on that
+       array was a MAC of the same thread to the same vd. The 128 rate is
+       claimed for G = 2 single-thread chains.
+     - ``test=directed``: MAC chains at G = 4 and 8, two threads interleaved
+       on one array
+   * - 3
+     - The reduction tree added lane slices at element width. An int8 sum of
+       128 elements of 100 (12,800) wraps to 144 per byte.
+     - serious
+     - Each lane widens every element to 64 bits before it sums, and the top
+       combines the four 64-bit partials.
+     - ``test=directed``: sums of all-maximum and all-minimum elements at 8,
+       16, 32 and 64 bits, signed and unsigned
+   * - 4
+     - FP32 missed the 12-cycle bound when eight elements were gathered into
+       one write (14 to 16 cycles).
+     - serious
+     - FP32 is issued as element micro-operations, two a cycle, each written
+       through the word mask when done. The recount gives 11.
+     - bench latency check on every isolated MAC, int8 multiply and FP32
+       operation (accept to completion at most 5 + W + n - 1 with W of 8 and
+       12)
+   * - 5
+     - At ``LANE_ARRAYS`` = 1 the 128 MACs per cycle can never be met.
+     - serious
+     - The goal is 16 MACs per array per cycle, from the workload's
+       ``int8_macs_per_cycle`` over ``arrays``.
+     - ``test=workload`` figures, judged by the sign-off goal
+   * - 6
+     - Striping by r mod 4 reaches 128 only for one operand placement. With
+       va = v4 and vb = v8 both operands sit in one bank.
+     - serious
+     - The conflict-free placement (vb = va + 2 modulo 4) is stated, and an
+       operation's own bank conflicts count as contention.
+     - ``test=workload`` uses the conflict-free placement; ``test=directed``
+       checks conflicting placements
+   * - 7
+     - A reset of one domain alone broke the untagged in-order streams: a
+       memory reset with one line of a load in the buffer hangs or shifts
+       every later load, and a core reset alone lets stale lines fill the
+       emptied buffer.
+     - serious
+     - Either reset empties both buffers and aborts loads and stores; the
+       dispatch stage and the L2 drop outstanding transfers (see row 15 for
+       the restart point).
+     - ``test=core_reset``, ``test=mem_reset``
+   * - 8
+     - Register groups ran past v63 into another thread.
+     - serious
+     - Groups wrap modulo 64 within the thread in the address, the scoreboard
+       and the chain records.
+     - ``test=directed``: G = 8 at vd = 60 for every thread with another
+       thread's v0 to v3 live
+   * - 9
+     - Sixteen generated macros in one row did not fit a 140 um lane.
+     - serious
+     - All 80 macros are the kit's ``fakeregfile_64x64`` with an own model,
+       and the lane is laid out in four bit slices with a column of four
+       macros each.
+     - first lane placement (``runs/``) and ``scripts/check_floorplan.tcl``
+   * - 10
+     - The ``cells`` limits allow levels larger than the sign-off machine can
+       run.
+     - serious
+     - ``LANE_ARRAYS`` is set at the first synthesis so that every level stays
+       under about 110,000 cells.
+     - first synthesis counts in ``runs/``
+   * - 11
+     - ``red_ready`` was held to 330 ps where the reduction interface has
+       370 ps.
+     - minor
+     - Every port of the completion and reduction interfaces is held to
+       370 ps.
+     - sign-off ``sdc`` check
+   * - 12
+     - A MAC after a load to its accumulator used the stale value in the
+       cell: MAC to r8, load of r8, MAC to r8 on the same array chained and
+       ignored the loaded value. A write to r8 from the other array between
+       the MACs failed the same way.
+     - serious
+     - The chain record of an array is cleared by a load to its register and
+       by a fire on the other array that writes it, so the later MAC waits
+       for a zero count and reads r8 from the register file.
+     - ``test=directed``: MAC, load, MAC to r8; MAC on array 0 with an
+       array 1 write to r8 between
+   * - 13
+     - An older read was not protected from a younger write: an unchained MAC
+       reading r0 and r4 (both bank 0) was followed by a load of r4, whose
+       write could land before the MAC's delayed read.
+     - serious
+     - Every read happens at a fixed time after issue (two cycles after the
+       lane pins), bank conflicts are serialized at issue rather than in the
+       lane, and a load write reaches the bank in the same cycle as the reads
+       of its own issue cycle, where the macro returns the old data. A younger
+       write can therefore never pass an older read.
+     - ``test=directed``: unchained MAC on r0 and r4 followed at once by a
+       load of r4
+   * - 14
+     - The lanes could not stall the sequencer or the load writes: a G = 2 MAC
+       chain writing banks 0 and 1 every cycle against loads into bank 0
+       overflowed any lane queue.
+     - serious
+     - The sequencer owns every bank read, bank write and array result path:
+       it reserves each write for its exact cycle and issues nothing that
+       would collide, so the lanes never need to stall and have no queues.
+     - ``test=directed``: long G = 2 MAC chain with steady loads of another
+       thread into the same banks; adds reading r0 and r4 back to back;
+       assertions in ``valu_top`` on bank writes
+   * - 15
+     - After a memory reset, a load waiting in the skid buffer took the lines
+       of the next load for good, because the VALU, dispatch and the L2 had
+       no common restart point.
+     - serious
+     - Every reset sets an abort state: each load and store that reaches
+       issue completes with status 1 and ``ld_ready`` stays low until a
+       restart packet, which dispatch sends once the L2 has dropped its
+       outstanding transfers.
+     - ``test=mem_reset``, ``test=core_reset``
+   * - 16
+     - A reset of one domain reached running logic in the other
+       asynchronously, so the load buffer's read pointer could clear in part
+       in one cycle.
+     - serious
+     - A domain's reset reaches the other only as a level through a two-flop
+       synchronizer, and the buffer pointers cross through three flops, so
+       the far side sees the reset first and every flop it clears changes on
+       one edge.
+     - ``test=mem_reset``, ``test=core_reset``; sign-off ``crossings``

@@ -1,0 +1,272 @@
+Grosbeak-VALU plan
+==================
+
+Grosbeak-VALU is the media DSP's four-lane SIMD arithmetic unit on ASAP7. It
+runs integer adds of 8 to 64 bits, multiplies of 8 to 32 bits, int8
+multiply-accumulates, FP32 adds and multiplies, reductions, loads and stores
+on 1024-bit vector registers of four threads. The block is built in two
+levels: the lane partition ``valu_lane``, hardened once and placed four times
+(``u_lane_0`` to ``u_lane_3``), and the top ``valu_top``, which holds the
+spine between the lanes. The ports and the visible behaviour are in
+``doc/interface.rst``; this document explains how the block is built and
+where its sizes, budgets and margins come from.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - domain
+   * - ``core_clk``
+     - 740 ps (1.35 GHz)
+     - 22 / 8 ps
+     - lanes, dispatch, sequencer, reduction, completion, read side of the
+       load buffer, write side of the store buffer
+   * - ``mem_clk``
+     - 1000 ps, asynchronous
+     - 30 / 8 ps
+     - write side of the load buffer, read side of the store buffer
+
+There are two modes. In ``func`` both clock ports carry their functional
+clocks and ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both ports carry
+the 100 MHz scan clock (10 ns), under the same names, and ``scan_en`` and
+``scan_mode`` are 1.
+
+Each domain has its own reset port. ``valu_reset_sync`` asserts its output
+asynchronously and releases it after two flops of its clock; with
+``scan_mode`` high it passes the port straight through so that the tester
+controls reset. The two flops of each reset synchronizer are the only flops
+left off the scan chains. Every other register that needs a reset has a
+synchronous one, taken from the synchronizer output, because no ASAP7 scan
+flop has an asynchronous reset. Datapath registers have no reset.
+
+A reset of one domain reaches the other as data, never as a reset. The
+synchronized reset of each domain is passed through an ordinary two-flop
+synchronizer (``valu_sync``) into the other domain, so the far side sees the
+event as a synchronous level (``mem_in_reset`` in the core domain,
+``core_in_reset`` in the memory domain) and every flop that it clears changes
+on one edge. This closes the second plan review's case of a reset that reached
+running logic in mid-cycle.
+
+Data crossings are the two buffers' Gray-coded pointers, the load enable
+(core to memory, set by the restart packet and cleared by either reset) and
+the reset levels above. The macro contents cross as data that the pointers
+qualify. Each buffer pointer is seven bits (64 lines and a wrap bit). Each
+side clears its own pointer in its own reset, and while it sees the far
+domain's reset it copies the far pointer, synchronized, into its own. Both
+pointers are then equal, and the buffer is empty, when the reset ends. The
+pointers cross through three flops and the reset levels through two, so a
+side always sees the far reset no later than the far pointer that the reset
+cleared, and never reads a cleared pointer as a fill level.
+
+Issue pipeline
+--------------
+
+The sequencer decides every register read and write in the lanes. The lanes
+run in lockstep on the same micro-operations and never stall, so the sequencer
+keeps an exact account of each lane resource for each future cycle. A
+micro-operation issued in cycle 0 is in the spine register in cycle 1 (the
+lane pins), in the lane boundary register in cycle 2, reads its banks in
+cycle 3, captures its operands at the end of cycle 4 and starts array stage 1
+in cycle 5. The write-back request follows in cycle W (``doc/interface.rst``,
+lane latency table); for an int8 multiply or MAC that is cycle 7 against the
+architectural bound of 8, and for FP32 cycle 11 against 12.
+
+An operation accepted on ``op_*`` in cycle a is in the dispatch output
+register in cycle a + 1, is checked by the sequencer in cycle a + 1 and is
+issued in cycle a + 2 at the earliest. Write reports come back from the lane
+pins in cycle W + 1 after issue, pass the spine register, and reach the
+scoreboard and the completion queue in cycle W + 2. The completion register
+drives ``cmp_*`` one cycle later. So an operation with free registers and
+nothing else in flight completes in cycle a + 5 + W + (n - 1), where n is its
+number of issue cycles. The bench holds every uncontended MAC and int8
+multiply to W at most 8 and every FP32 operation to W at most 12 through this
+relation.
+
+Sequencer
+---------
+
+The sequencer takes one operation at a time from dispatch, with the thread's
+configuration attached, and expands it into micro-operations.
+
+Expansion
+   An operation on G registers gives, for each register i, one micro-operation
+   for add, sub, mac and mul at s = 8, two for mul at s = 16 (slice halves 0
+   and 1), four for mul at s = 32 (quarters 0 to 3) and eight for FP32
+   (elements 0 to 7). Micro-operations go out two a cycle, one to each array,
+   as a pair. Where a register has one micro-operation, register vd + i goes
+   to array (vd + i) mod 2 and the pair holds registers i and i + 1 of the
+   group. Where it has several, the pair holds parts 2j and 2j + 1 of one
+   register on arrays 0 and 1.
+
+Operand reads
+   A pair lists the slot reads it needs: va + i and vb + i into slots A and B,
+   and vd + i into slot D for an unchained mac. A register needed by both
+   arrays is read once and taken by both. The sequencer issues in each cycle
+   at most one entry per bank, in the fixed order array 0 A, B, D, then array
+   1 A, B, D, and fires the pair in the cycle that issues its last read. A
+   pair whose registers conflict in a bank takes one cycle more for each
+   conflict. The second and later pairs of an FP32 or wide-multiply register
+   need no reads, because the slots still hold that register's operands.
+   Reads for a pair are issued only after the previous pair has fired, in a
+   later cycle.
+
+Writes
+   At the fire the sequencer reserves, for each micro-operation, the write
+   port of bank (vd + i) mod 4 in cycle W and its array's result path in that
+   cycle. A pair of parts of one register reserves one bank write, which the
+   two arrays make together with disjoint masks. If a reservation is taken,
+   the pair waits. A load half reserves its bank in cycle 3.
+
+Scoreboard
+   Each register of each thread has a count of outstanding writes (5 bits).
+   Issue raises it by the writes of each micro-operation, and a write report
+   lowers it by one for each writer (array 0, array 1, load) that reports it,
+   taken when all four lanes report in the same cycle. Before its first pair,
+   an operation waits until every source register and every destination
+   register has a count of zero, except a destination of a chained mac.
+   Lanes run in lockstep, so an assertion in ``valu_top`` checks that the four
+   lanes' reports are equal in every cycle.
+
+Chaining
+   Each array keeps a chain record: valid, thread and vd of the last mac fired
+   on it. A mac micro-operation is chained when the record of its array
+   matches its thread and vd. The record is replaced by every fire on the
+   array and cleared by a load to its register or by a fire on the other array
+   that writes its register. So a chain is broken by anything that writes vd
+   between two macs, and the later mac then reads vd from the register file.
+   With G of 4 or 8 each array alternates between two registers, so no mac
+   of such a group is chained.
+
+Loads and stores
+   A ``LOAD`` starts only when both its lines are in the load buffer, then
+   reads line 0 and line 1 in two consecutive cycles and sends each as a load
+   half to all four lanes. A ``STORE`` starts only when the store buffer has
+   two free lines; it issues one store read, and the lanes return line 0 and
+   line 1 in consecutive cycles, which the store buffer writes. In the abort
+   state both complete at once with status 1.
+
+Completion
+   Each operation takes an entry of a 32-entry completion queue at issue,
+   with its thread, tag and number of expected reports (writes, store lines or
+   one reduction). Entries complete in queue order. An operation that needs no
+   report (illegal, aborted) is complete at allocation.
+
+Lane
+----
+
+Each lane is cut into four vertical bit slices of 64 bits. Slice s holds bits
+64·s to 64·s + 63 of every bank, the four macros of that slice, and cells 4·s
+to 4·s + 3 of each array.
+
+``lane_issue``
+   The boundary registers of every input, the bank read address registers
+   (cycle L + 2), the three operand slots of each array and the start
+   registers that present a fired micro-operation to its array at L + 4.
+
+``lane_regfile``
+   Four banks of four ``lane_rf_ram`` (64 bits by 64 entries each, the kit's
+   ``fakeregfile_64x64``), with read data one cycle after the read enable and
+   a write mask expanded from eight word enables.
+
+``lane_array``
+   Sixteen ``lane_cell`` instances and the array's additive and FP32 stages.
+   Its ports are the three operand slots and the start fields at stage 1, and
+   a result (valid, {thread, register}, completion entry, eight word enables
+   and 256 bits) that is valid in the write cycle.
+
+``lane_writeback``
+   For each bank, the write from array 0, array 1 or a load half, merged by
+   word enables, and the write reports.
+
+``lane_reduce``
+   The reduction partial of a reduce fired on array 0, from slot A: every
+   element is widened to 64 bits first and summed, or compared, in four
+   stages.
+
+``lane_port``
+   The store read register and the two store line halves.
+
+Array
+-----
+
+Every micro-operation passes the same stages in the same order, so two
+micro-operations fired on one array in different cycles never need one piece
+of hardware in the same cycle. Only the last stage differs by class, and the
+sequencer gives each array one result a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - hardware
+     - used by
+   * - 1
+     - operand selection and unpack; each cell's 8 x 8 carry-save multiplier
+     - all
+   * - 2
+     - each cell's 3:2 compressor, 16-bit adder (two 8-bit halves) and
+       saturation; the accumulator
+     - integer, FP32 multiply partial products
+   * - 3
+     - registered carries across one cell boundary; the additive tree
+     - 32- and 64-bit add, mul at s = 16 and 32, FP32
+   * - 4
+     - carries; the wide adder (48-bit for FP32, 64-bit for mul at s = 32)
+     - 64-bit add, mul at s = 32, FP32
+   * - 5
+     - carries; FP32 leading-zero count and normalize
+     - 64-bit add, FP32
+   * - 6
+     - FP32 round and pack
+     - FP32
+
+A cell computes A x B + C + D on 8-bit A and B and 16-bit addends. For a mac
+the carry-save product is registered in stage 1, and stage 2 adds it to the
+accumulator (the cell's own last stage 2 result when chained, else slot D)
+through the 3:2 compressor, the adder and saturation. That is the one-cycle
+accumulation loop. An FP32 multiply takes the 24-bit significands of one
+element into cells 0 to 8 (a 3 x 3 grid of 8 x 8 partial products); the
+additive stages, not carries through the cells, assemble the product.
+
+Top
+---
+
+``valu_dispatch``
+   The operation skid buffer (``op_ready`` is a register), the per-thread
+   configuration registers and the packet decoder.
+
+``valu_sequencer``
+   Expansion, scoreboard, chain records, bank and result reservations, load
+   and store credits, the abort state, and the issue register.
+
+``valu_reduce``
+   The spine register for the four lanes' partials, two levels of 64-bit
+   combination and the four-entry output queue on ``red_*``.
+
+``valu_load_buffer``, ``valu_store_buffer``
+   64 lines each in eight ``valu_buffer_ram`` (``fakeregfile_64x64`` with
+   ``wclk`` and ``rclk`` on different clocks), with Gray-coded pointers that
+   cross through ``valu_sync``. The load path leaves the load buffer through a
+   register in the middle of the spine before it fans out to the lanes.
+
+``valu_completion``
+   The 32-entry completion queue and the ``cmp_*`` register.
+
+Wrappers
+   ``valu_reset_sync``, ``valu_sync``, ``valu_clock_gate`` (the kit's ICG,
+   with its test enable on ``scan_en``), ``valu_buffer_ram`` and
+   ``lane_rf_ram``.
+
+Scan
+----
+
+Full scan with the kit's SDFH flops, which have only an inverting output, so
+every chain inverts. Each lane has eight chains. The top joins them into 16
+``core_clk`` chains with its own ``core_clk`` flops, and keeps two chains of
+``mem_clk`` flops. A lockup latch sits where a chain leaves a lane or changes
+clock. No chain ends on a synchronizer's first stage.
