@@ -197,7 +197,11 @@ operation:
      - two store lines
 
 Every other opcode, and ``MULL`` or ``MULH`` with an element width of 64, is
-illegal. An illegal operation changes nothing and completes with status 2.
+illegal. So is a grouped operation whose source range overlaps its destination
+range at another index: with d = (va - vd) mod 64, the operation is illegal
+when d is not 0 and d < G or d > 64 - G, and the same for vb (``ADD v0, v0,
+v4`` with G = 2 is legal, ``ADD v1, v0, v4`` with G = 2 is not). An illegal
+operation changes nothing and completes with status 2.
 
 Configuration packet
 --------------------
@@ -350,8 +354,10 @@ and the arithmetic operations), when both its lines are in the store buffer
 ``red_*`` transfer.
 
 Reduction results leave on ``red_*`` in the order of the ``RED`` operations.
-A full reduction queue (four results) holds up the issue of further ``RED``
-operations, and through them the operation stream, while ``red_ready`` is low.
+The reduction queue holds four results. A ``RED`` issues only while the
+results in the queue and the ``RED`` operations in flight number fewer than
+four, so while ``red_ready`` is low the operation stream stops at the fifth
+``RED`` and no result is lost.
 
 Ordering and shared resources
 -----------------------------
@@ -373,16 +379,25 @@ following cases meet on one resource:
      - the sequencer never issues them: a write that would collide waits at
        issue, so no lane ever stalls or drops a write
    * - a read and a write of one register entry in one cycle
-     - the read returns the old value; it belongs to the older operation
+     - the read returns the new value in the written words (write-back
+       bypass) and the stored value elsewhere; the write always belongs to
+       the older operation
    * - an operation that reads a register with writes outstanding
-     - it waits at issue until the register's write count is zero
+     - it waits at issue until the register's write count is zero, or until
+       the last write is close enough that the write-back bypass delivers it
+   * - an operation, ``LOAD`` included, that writes a register with writes
+       outstanding
+     - it waits at issue until the write count is zero (except a chained
+       MAC), so writes to one register land in stream order
    * - a write to a register that an older operation still has to read
-     - impossible: reads happen at a fixed time after issue and every write
-       comes later or in the same cycle (and then the read sees the old value)
-   * - a ``MACL`` or ``MACH`` right after a MAC of the same thread to the same
-       vd on the same array (a chained MAC)
+     - impossible: every read happens at a fixed time after its issue cycle,
+       operations issue one after another, and every write comes at least
+       three cycles after its own issue
+   * - a ``MACL`` or ``MACH`` with G of 1 or 2 right after a MAC of the same
+       thread to the same vd on the same array (a chained MAC)
      - it takes its accumulator from the array and may issue with vd's write
-       count above zero. The result equals the unchained one.
+       count above zero. The result equals the unchained one. MACs with G of
+       4 or 8 never chain.
    * - a chain broken by a ``LOAD`` to vd, or by another operation that
        writes vd, between the two MACs
      - the later MAC is not chained: it waits for vd's count to reach zero and
@@ -396,7 +411,8 @@ following cases meet on one resource:
      - a ``LOAD`` waits at issue until both its lines are in the buffer
    * - the load buffer full (64 lines)
      - ``ld_ready`` is low
-   * - the store buffer without two free lines
+   * - the store buffer without two free lines, counting the lines of
+       ``STORE`` operations still on their way into it
      - a ``STORE`` waits at issue
    * - the store buffer empty
      - ``st_valid`` is low
@@ -426,10 +442,17 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. A reset must be held low for at least eight
-cycles of each running clock. While the core domain is in reset, ``op_ready``,
-``cmp_valid`` and ``red_valid`` are low. While either domain is in reset, or is
-emptying the buffers after a reset, ``ld_ready`` and ``st_valid`` are low. No
-port accepts a transfer while the logic behind it is in reset.
+cycles of each running clock, and both resets are asserted together at power
+up. ``op_ready``, ``cmp_valid`` and ``red_valid`` fall as soon as
+``core_rst_n`` falls, without waiting for a clock edge, and stay low until the
+core domain leaves reset. ``ld_ready`` and ``st_valid`` fall as soon as
+``mem_rst_n`` falls. They are also low while the memory domain sees a core
+reset and while either side empties the buffers. A core reset reaches the
+memory side through a synchronizer, so ``ld_ready`` can stay high for up to
+three ``mem_clk`` cycles after ``core_rst_n`` falls; lines taken in that
+window are dropped with the rest of the buffer. ``st_valid`` can fall without
+a transfer only when a reset is asserted. No port accepts a transfer while the
+logic behind it is in reset.
 
 A reset of either domain alone empties both the load buffer and the store
 buffer and puts the unit into the load and store abort state. A reset of the
@@ -438,10 +461,10 @@ every thread's configuration; the register contents are not cleared and are
 unknown until written.
 
 After a reset of the memory domain alone, the core domain keeps running.
-Every ``LOAD`` that has not yet started writing completes with status 1,
-leaves its register unchanged and frees it. A ``LOAD`` that has started
-writing finishes normally with status 0, because it starts only once both its
-lines are in the buffer. A ``STORE`` that was issued before the core domain
+Every ``LOAD`` still waiting at issue completes with status 1, leaves its
+register unchanged and frees it. A ``LOAD`` that has issued finishes normally
+with status 0, because it issues only once both its lines are in the buffer,
+and then writes both halves in the next two cycles. A ``STORE`` that was issued before the core domain
 saw the reset completes with status 0, and one that reaches issue later
 completes with status 1. Lines accepted on ``ld_*`` and not taken by a
 ``LOAD`` by then are dropped. Store lines still in the buffer, or still on
@@ -452,7 +475,9 @@ a gap at most where the reset fell.
 In the abort state, which every reset also sets at power-up, ``ld_ready`` is
 low and every ``LOAD`` and ``STORE`` that reaches issue completes at once with
 status 1 and no effect. A restart packet (bit 52) ends the abort state when it
-reaches issue, in stream order. The dispatch stage sends it once the L2 has
+reaches issue, in stream order. It waits there while the core domain still
+sees the memory domain in reset, and until both buffers have finished
+emptying. The dispatch stage sends it once the L2 has
 dropped every line transfer that was outstanding at the reset, so that the
 VALU, dispatch and the L2 restart at one point of the operation stream.
 
@@ -598,7 +623,9 @@ Timing at the lane pins, with L the cycle of the request at the pins:
 A micro-operation fired in cycle L uses the operand slots as they stand after
 every read requested up to and including cycle L, and a slot read requested in
 cycle L + 1 or later does not reach it. Several slots may take the data of one
-bank read. The sequencer asks for at most one entry of each bank in a cycle,
+bank read. A read of an entry in the cycle in which the same bank writes that
+entry takes the written words from the write (the write-back bypass) and the
+other words from the bank. The sequencer asks for at most one entry of each bank in a cycle,
 and for at most one array write to each bank in each cycle, except that array
 0 and array 1 may write one entry together with disjoint word masks (FP32 and
 wide-multiply element pairs).

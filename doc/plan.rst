@@ -44,6 +44,12 @@ left off the scan chains. Every other register that needs a reset has a
 synchronous one, taken from the synchronizer output, because no ASAP7 scan
 flop has an asynchronous reset. Datapath registers have no reset.
 
+The reset synchronizer's output also gates ``op_ready``, ``cmp_valid`` and
+``red_valid`` (core) and ``ld_ready`` and ``st_valid`` (memory) after their
+registers, so these outputs fall as soon as the reset port falls. This is the
+one place where an output passes a gate after its register. The core reset
+passes one more register in the spine before it reaches the lanes.
+
 A reset of one domain reaches the other as data, never as a reset. The
 synchronized reset of each domain is passed through an ordinary two-flop
 synchronizer (``valu_sync``) into the other domain, so the far side sees the
@@ -57,8 +63,10 @@ Data crossings are the two buffers' Gray-coded pointers, the load enable
 the reset levels above. The macro contents cross as data that the pointers
 qualify. Each buffer pointer is seven bits (64 lines and a wrap bit). Each
 side clears its own pointer in its own reset, and while it sees the far
-domain's reset it copies the far pointer, synchronized, into its own. Both
-pointers are then equal, and the buffer is empty, when the reset ends. The
+domain's reset it copies the far pointer, synchronized, into its own. Its
+own reset takes priority over the copy, so at power up, with both resets
+asserted, both pointers clear. Both pointers are then equal, and the buffer is
+empty, when the reset ends. The
 pointers cross through three flops and the reset levels through two, so a
 side always sees the far reset no later than the far pointer that the reset
 cleared, and never reads a cleared pointer as a fill level.
@@ -104,51 +112,72 @@ Expansion
    register on arrays 0 and 1.
 
 Operand reads
-   A pair lists the slot reads it needs: va + i and vb + i into slots A and B,
-   and vd + i into slot D for an unchained mac. A register needed by both
-   arrays is read once and taken by both. The sequencer issues in each cycle
-   at most one entry per bank, in the fixed order array 0 A, B, D, then array
-   1 A, B, D, and fires the pair in the cycle that issues its last read. A
-   pair whose registers conflict in a bank takes one cycle more for each
-   conflict. The second and later pairs of an FP32 or wide-multiply register
-   need no reads, because the slots still hold that register's operands.
-   Reads for a pair are issued only after the previous pair has fired, in a
-   later cycle.
+   Every pair lists the slot reads it needs: va + i and vb + i into slots A
+   and B, and vd + i into slot D for an unchained mac. A register needed by
+   both arrays is read once and taken by both. In each cycle the sequencer
+   grants each bank to the first pending read for it in the fixed order array
+   0 A, B, D, then array 1 A, B, D (a greedy choice, so reads of v4, v8, v5
+   and v9 take two cycles), and fires the pair in the cycle that grants its
+   last read. Every pair of an FP32 or wide-multiply register reads its
+   operands again, so each micro-operation fires in the cycle of its own
+   reads and its latency from operand read to write-back is W. Reads for a
+   pair are issued only after the previous pair has fired, in a later
+   cycle.
 
 Writes
    At the fire the sequencer reserves, for each micro-operation, the write
    port of bank (vd + i) mod 4 in cycle W and its array's result path in that
    cycle. A pair of parts of one register reserves one bank write, which the
    two arrays make together with disjoint masks. If a reservation is taken,
-   the pair waits. A load half reserves its bank in cycle 3.
+   the pair waits. A ``LOAD`` reserves its bank in cycles 3 and 4 and starts
+   only when both are free.
 
 Scoreboard
    Each register of each thread has a count of outstanding writes (5 bits).
-   Issue raises it by the writes of each micro-operation, and a write report
-   lowers it by one for each writer (array 0, array 1, load) that reports it,
-   taken when all four lanes report in the same cycle. Before its first pair,
-   an operation waits until every source register and every destination
-   register has a count of zero, except a destination of a chained mac.
-   Lanes run in lockstep, so an assertion in ``valu_top`` checks that the four
-   lanes' reports are equal in every cycle.
+   The decision for issue cycle c is taken in cycle c - 1 and raises the
+   count by the writes of each micro-operation, so the next decision already
+   sees them. Because the lanes run in lockstep and never stall, the
+   sequencer knows the cycle X of every write, and it lowers the count at the
+   end of cycle X - 5. The first decision that sees the lower count issues in
+   cycle X - 3, whose reads reach the bank in cycle X, and the write-back
+   bypass then hands the new words to the operand slot. An operation waits,
+   before every pair that reads, until its source registers have a count of
+   zero, and before its first write to each destination until that count is
+   zero, except a destination of a chained mac. ``LOAD`` follows the same
+   rule, so writes to one register land in stream order. Write reports from
+   the lanes serve the completion queue. Lanes run in lockstep, so an
+   assertion in ``valu_top`` checks that the four lanes' reports are equal in
+   every cycle.
 
 Chaining
    Each array keeps a chain record: valid, thread and vd of the last mac fired
-   on it. A mac micro-operation is chained when the record of its array
-   matches its thread and vd. The record is replaced by every fire on the
-   array and cleared by a load to its register or by a fire on the other array
-   that writes its register. So a chain is broken by anything that writes vd
-   between two macs, and the later mac then reads vd from the register file.
-   With G of 4 or 8 each array alternates between two registers, so no mac
-   of such a group is chained.
+   on it. A mac micro-operation of an operation with G of 1 or 2 is chained
+   when the record of its array still matches its thread and vd in the cycle
+   it fires. The record is replaced by every fire on the array and cleared by
+   a load to its register or by a fire on the other array that writes its
+   register. So a chain is broken by anything that writes vd between two
+   macs, and the later mac then waits for a zero count and reads vd from the
+   register file. A mac with G of 4 or 8 never chains.
 
 Loads and stores
-   A ``LOAD`` starts only when both its lines are in the load buffer, then
-   reads line 0 and line 1 in two consecutive cycles and sends each as a load
-   half to all four lanes. A ``STORE`` starts only when the store buffer has
-   two free lines; it issues one store read, and the lanes return line 0 and
-   line 1 in consecutive cycles, which the store buffer writes. In the abort
-   state both complete at once with status 1.
+   A ``LOAD`` starts only when both its lines are in the load buffer and both
+   its bank write cycles are free, then reads line 0 and line 1 in two
+   consecutive cycles and sends each as a load half to all four lanes. The
+   issue register drives the load buffer's read enable and address directly,
+   so the line is out of the macro one cycle later and at the lane pins one
+   cycle after that. A ``STORE`` starts only when the store buffer has
+   two free lines, counting the lines of stores still on their way; it issues
+   one store read, and the lanes return line 0 and line 1 in consecutive
+   cycles, which the store buffer writes. In the abort state both complete at
+   once with status 1. A ``RED`` issues only while the reduction queue's
+   results and the ``RED`` operations in flight number fewer than four. A
+   grouped operation whose source and destination ranges overlap at another
+   index is illegal and completes at once with status 2.
+
+Restart
+   A restart packet waits at issue while the core domain sees the memory
+   domain in reset and until both buffers have emptied, then clears the abort
+   state.
 
 Completion
    Each operation takes an entry of a 32-entry completion queue at issue,
@@ -165,8 +194,11 @@ to 4·s + 3 of each array.
 
 ``lane_issue``
    The boundary registers of every input, the bank read address registers
-   (cycle L + 2), the three operand slots of each array and the start
-   registers that present a fired micro-operation to its array at L + 4.
+   (cycle L + 2), the three operand slots of each array with the write-back
+   bypass, and the start registers that present a fired micro-operation to
+   its array at L + 4. The bypass compares each bank's read entry with the
+   entry it writes in the same cycle and takes the written words from the
+   write data.
 
 ``lane_regfile``
    Four banks of four ``lane_rf_ram`` (64 bits by 64 entries each, the kit's
@@ -224,6 +256,11 @@ sequencer gives each array one result a cycle.
    * - 6
      - FP32 round and pack
      - FP32
+
+Stage registers load only with a valid micro-operation and hold their value
+through idle cycles, because the chained accumulator is the last stage 2
+result of the array whatever came between. Saturation of a 32- or 64-bit add
+happens in its last stage, and the FP32 add aligns in stage 2.
 
 A cell computes A x B + C + D on 8-bit A and B and 16-bit addends. For a mac
 the carry-save product is registered in stage 1, and stage 2 adds it to the
