@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each worked concrete cases
 through it. A second reading of the plan followed with five more cases (rows
-12 to 16). The table keeps every finding, the fix that is now in the plan and
+12 to 16). The fixes for rows 13 and 14 moved every lane resource under the
+sequencer's control, which changed the architecture, so the specification
+was reviewed again in the same way (rows 17 to 27). The table keeps every finding, the fix that is now in the plan and
 the specification (``doc/plan.rst``, ``doc/interface.rst``), and the bench run
 or flow run that covers it. Bench runs are named by their plusargs
 (``tb/README.rst``).
@@ -162,3 +164,81 @@ or flow run that covers it. Bench runs are named by their plusargs
        the far side sees the reset first and every flop it clears changes on
        one edge.
      - ``test=mem_reset``, ``test=core_reset``; sign-off ``crossings``
+   * - 17
+     - Sixteen ``RED`` operations issued back to back with ``red_ready`` low:
+       results reach the queue about twelve cycles after issue, so a check of
+       the queue alone lets about fifteen issue and results are lost.
+     - serious
+     - A ``RED`` issues only while queued results and ``RED`` operations in
+       flight number fewer than four.
+     - ``test=directed`` with ``red_ready`` held low
+   * - 18
+     - ``ADD v1, v2, v3`` accepted in cycle 0 and ``ADD v4, v1, v1`` in cycle
+       1: the second is checked in the cycle in which the first issues and
+       sees v1 free.
+     - serious
+     - The decision for issue cycle c is taken in cycle c - 1 and raises the
+       counts at once, so the next decision sees it.
+     - ``test=directed`` back-to-back dependent operations; ``test=random``
+   * - 19
+     - A G = 4 MAC was exempted as chained for v2 and v3 by records that its
+       own first pair then replaced, and read stale v2 and v3.
+     - serious
+     - Only G of 1 or 2 chains, and the record must still match in the fire
+       cycle.
+     - ``test=directed`` G = 4 and 8 chains after G = 2 chains
+   * - 20
+     - ``ADD v0, v56, v60`` with G = 8 reads v0 at index 4 after index 0
+       writes it; the result depended on bank timing.
+     - serious
+     - A group whose source range overlaps its destination range at another
+       index is illegal (status 2).
+     - ``test=directed`` and ``test=random`` overlapping groups
+   * - 21
+     - A chained MAC after an idle cycle re-added a held stage 1 product if
+       stage registers loaded every cycle.
+     - serious
+     - Stage registers load only with a valid micro-operation.
+     - ``test=directed`` MAC chains with gaps
+   * - 22
+     - ``ADD v0`` issued before ``LOAD v0``: the load's earlier writes landed
+       first and the add's result won.
+     - serious
+     - Every operation, ``LOAD`` included, waits for a zero count on each
+       destination (except a chained MAC).
+     - ``test=directed`` write-after-write cases
+   * - 23
+     - A restart packet sent during a long memory reset ended the abort state
+       and a following store completed with status 0 while its lines were
+       dropped.
+     - serious
+     - A restart waits at issue until the memory reset has ended and both
+       buffers are empty.
+     - ``test=mem_reset`` with a restart during the reset
+   * - 24
+     - A reset asserted between edges left ``op_ready`` and ``ld_ready`` high
+       until the next edge, so a transfer could be taken and lost.
+     - serious
+     - The reset synchronizer's output gates the handshake outputs, which fall
+       at once; a core reset can leave ``ld_ready`` high for up to three
+       memory cycles, and lines taken then are dropped with the buffer.
+     - ``test=core_reset``, ``test=mem_reset``
+   * - 25
+     - FP32 elements 6 and 7 used operands read three cycles before their
+       fire, 14 cycles from operand read to write-back.
+     - serious
+     - Every FP32 and wide-multiply pair reads its own operands.
+     - latency check in the bench on every FP32 operation
+   * - 26
+     - The specification had no write-back bypass, which the requirements
+       ask for, so a dependent operation waited for the write report.
+     - serious
+     - The lane's operand slots take the written words of a write to the
+       entry they read in the same cycle, and the scoreboard releases a count
+       so that a dependent read meets the write.
+     - ``test=random`` dependent chains; lane bench bypass cases
+   * - 27
+     - The plan had no floorplan, port budgets, area or IR split.
+     - minor
+     - Derived in ``doc/plan.rst`` from the first synthesis.
+     - ``runs/``
