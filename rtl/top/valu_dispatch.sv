@@ -26,6 +26,7 @@ module valu_dispatch
   output logic        d_load,
   output logic        d_store,
   output logic        d_illegal,
+  output logic [3:1]  d_overlap,
   output logic        d_mac,
   output logic        d_swap,
   output logic [1:0]  d_arr_en,
@@ -42,6 +43,9 @@ module valu_dispatch
   output logic [5:0]  d_va_next,
   output logic [5:0]  d_vb_next,
   output logic [5:0]  d_vd_next,
+  output logic [63:0] d_va_hot,
+  output logic [63:0] d_vd_hot,
+  output logic [255:0] d_rest_mask,
   output logic [7:0]  d_tag,
   output logic [1:0]  d_group,
   output logic [1:0]  d_part_pairs,
@@ -154,9 +158,93 @@ module valu_dispatch
   assign addsub_wsel = {1'b0, cfg[8 + EW_64], 1'b0, cfg[8 + EW_32], ~cfg[7]};
   assign mul_wsel = {2'b00, cfg[8 + EW_32], cfg[8 + EW_16], ~(cfg[7] ^ cfg[6])};
 
+  // Grouped sources may meet the destination range only at the same index.
+  // The distance is taken both ways, so that d > 64 - G becomes a second
+  // d < G test. The test is made for every group size, and the sequencer
+  // picks the answer by the thread's size: the configuration select comes
+  // too late after the op_data port to join here. A group of one never
+  // overlaps, so its flag is not kept.
+  logic       grouped;
+  logic [3:0] overlap_of_size;
+
+  // (a - b) mod 64 lies in 1 to 2^size - 1. The low three bits are
+  // subtracted on their own and the upper three only compared, equal or one
+  // apart by the borrow, which is far shorter than a 6-bit subtraction.
+  function automatic logic near_above(input logic [5:0] a, input logic [5:0] b, input int size);
+    logic       borrow;
+    logic [2:0] low;
+    logic       upper_match;
+    borrow = a[2:0] < b[2:0];
+    low = a[2:0] - b[2:0];
+    upper_match = borrow ? (a[5:3] == b[5:3] + 3'd1) : (a[5:3] == b[5:3]);
+    return upper_match & ((low >> size) == 3'd0) & (a != b);
+  endfunction
+
+  assign grouped = is_addsub | is_mul | is_mac | is_fp;
+
+  for (genvar g = 0; g < 4; g++) begin : g_overlap
+    logic [5:0] va;
+    logic [5:0] vb;
+    logic [5:0] vd;
+
+    assign va = front[OP_VA_LSB +: 6];
+    assign vb = front[OP_VB_LSB +: 6];
+    assign vd = front[OP_VD_LSB +: 6];
+    assign overlap_of_size[g] = near_above(va, vd, g) | near_above(vd, va, g)
+                              | near_above(vb, vd, g) | near_above(vd, vb, g);
+  end
+
   assign legal = is_addsub | (is_mul & mul_ok) | is_mac | is_fp | is_red | is_load | is_store;
   assign multi = is_fp | (is_mul & mul_multi & mul_ok);
   assign single = is_addsub | is_mac | (is_mul & ~mul_multi);
+
+  // Registers for the scoreboard check: va and vd one-hot, and every other
+  // register that a grouped operation reads or writes, for each group size.
+  // The first destinations vd and vd + 1 stay out of the masks, because a
+  // chained MAC is excused from them. The sequencer picks the mask by the
+  // class and the thread's group size, so that neither select lies on this
+  // port path.
+  logic [63:0]  va_hot;
+  logic [63:0]  vd_hot;
+  logic [255:0] rest_mask;
+
+  // Registers first to first + count - 1, modulo 64, for a count of up to
+  // eight. The range covers at most two blocks of eight registers, so it is
+  // built from a block decode and two small masks within the block, which
+  // keeps it short after the op_data port.
+  function automatic logic [63:0] range_mask(input logic [5:0] first, input logic [3:0] count);
+    logic [3:0]  end_low;
+    logic [7:0]  this_block;
+    logic [7:0]  next_block;
+    logic [7:0]  block_hot;
+    logic [63:0] mask;
+    end_low = {1'b0, first[2:0]} + count;
+    for (int l = 0; l < 8; l++) begin
+      this_block[l] = (l >= first[2:0]) & (4'(l) < end_low);
+      next_block[l] = 4'(l + 8) < end_low;
+    end
+    block_hot = 8'd1 << first[5:3];
+    for (int h = 0; h < 8; h++) begin
+      for (int l = 0; l < 8; l++) begin
+        mask[8*h+l] = (block_hot[h] & this_block[l]) | (block_hot[(h+7)%8] & next_block[l]);
+      end
+    end
+    return mask;
+  endfunction
+
+  logic [63:0] va_range [4];
+  logic [63:0] vb_range [4];
+  logic [63:0] vd_range [4];
+
+  for (genvar g = 0; g < 4; g++) begin : g_range
+    assign va_range[g] = range_mask(front[OP_VA_LSB +: 6], 4'd1 << g);
+    assign vb_range[g] = range_mask(front[OP_VB_LSB +: 6], 4'd1 << g);
+    assign vd_range[g] = range_mask(front[OP_VD_LSB +: 6], 4'd1 << g);
+    assign rest_mask[64*g +: 64] = va_range[g] | vb_range[g] | (vd_range[g] & ~vd_range[1]);
+  end
+
+  assign va_hot = va_range[0];
+  assign vd_hot = vd_range[0];
 
   // pairs per register, minus one: 1 at s = 16, 2 at s = 32, 4 for FP32
   assign part_pairs = {is_fp, is_fp | (is_mul & mul_quarter)};
@@ -217,37 +305,51 @@ module valu_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      d_restart <= front[OP_CLASS_BIT];
-      d_thread <= thread;
-      d_single <= ~front[OP_CLASS_BIT] & single;
-      d_multi <= ~front[OP_CLASS_BIT] & multi;
-      d_red <= ~front[OP_CLASS_BIT] & is_red;
-      d_load <= ~front[OP_CLASS_BIT] & is_load;
-      d_store <= ~front[OP_CLASS_BIT] & is_store;
-      d_illegal <= ~front[OP_CLASS_BIT] & ~legal;
-      d_mac <= is_mac;
-      d_swap <= swap;
-      d_arr_en <= arr_en;
-      d_need <= need;
-      d_aop <= aop;
-      d_high <= (opcode == OPC_MULH) | (opcode == OPC_MACH);
-      d_ew <= ew;
-      d_signed <= cfg[5];
-      d_sat <= cfg[2];
-      d_redkind <= cfg[1:0];
-      d_va <= front[OP_VA_LSB +: 6];
-      d_vb <= front[OP_VB_LSB +: 6];
-      d_vd <= front[OP_VD_LSB +: 6];
-      d_va_next <= front[OP_VA_LSB +: 6] + 6'd1;
-      d_vb_next <= front[OP_VB_LSB +: 6] + 6'd1;
-      d_vd_next <= front[OP_VD_LSB +: 6] + 6'd1;
-      d_tag <= front[OP_TAG_LSB +: 8];
-      d_group <= cfg[4:3];
-      part_quarter <= part_pairs[0];
-      d_wsel <= wsel;
-    end
+  // The output register loads through a clock gate: out_free comes late
+  // from the issue decision and would otherwise select at every one of its
+  // several hundred flops.
+  logic out_gated_clk;
+
+  valu_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_free),
+    .test_enable(test_enable),
+    .gated_clk(out_gated_clk)
+  );
+
+  always_ff @(posedge out_gated_clk) begin
+    d_restart <= front[OP_CLASS_BIT];
+    d_thread <= thread;
+    d_single <= ~front[OP_CLASS_BIT] & single;
+    d_multi <= ~front[OP_CLASS_BIT] & multi;
+    d_red <= ~front[OP_CLASS_BIT] & is_red;
+    d_load <= ~front[OP_CLASS_BIT] & is_load;
+    d_store <= ~front[OP_CLASS_BIT] & is_store;
+    d_illegal <= ~front[OP_CLASS_BIT] & ~legal;
+    d_overlap <= {3{~front[OP_CLASS_BIT] & grouped}} & overlap_of_size[3:1];
+    d_mac <= is_mac;
+    d_swap <= swap;
+    d_arr_en <= arr_en;
+    d_need <= need;
+    d_aop <= aop;
+    d_high <= (opcode == OPC_MULH) | (opcode == OPC_MACH);
+    d_ew <= ew;
+    d_signed <= cfg[5];
+    d_sat <= cfg[2];
+    d_redkind <= cfg[1:0];
+    d_va <= front[OP_VA_LSB +: 6];
+    d_vb <= front[OP_VB_LSB +: 6];
+    d_vd <= front[OP_VD_LSB +: 6];
+    d_va_next <= front[OP_VA_LSB +: 6] + 6'd1;
+    d_vb_next <= front[OP_VB_LSB +: 6] + 6'd1;
+    d_vd_next <= front[OP_VD_LSB +: 6] + 6'd1;
+    d_va_hot <= va_hot;
+    d_vd_hot <= vd_hot;
+    d_rest_mask <= rest_mask;
+    d_tag <= front[OP_TAG_LSB +: 8];
+    d_group <= cfg[4:3];
+    part_quarter <= part_pairs[0];
+    d_wsel <= wsel;
   end
 
 endmodule

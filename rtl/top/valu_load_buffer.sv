@@ -23,7 +23,8 @@ module valu_load_buffer
   input  logic         read_valid,
   input  logic         read_half,
   output logic [511:0] read_data,
-  output logic         lines_ready
+  output logic         lines_ready,
+  output logic         empty
 );
 
   // Gray code of a pointer, less its top bit
@@ -131,6 +132,7 @@ module valu_load_buffer
       read_ptr <= '0;
       read_gray_low <= '0;
       lines_ready <= 1'b0;
+      empty <= 1'b0;
     end else begin
       if (mem_in_reset) begin
         booked <= write_seen;
@@ -145,6 +147,7 @@ module valu_load_buffer
         read_gray_low <= to_gray_low(read_ptr + 7'd1);
       end
       lines_ready <= ~mem_in_reset & ((write_seen - booked) >= 7'd2) & (write_seen - booked <= 7'd64);
+      empty <= ~mem_in_reset & (write_seen == read_ptr);
     end
   end
 

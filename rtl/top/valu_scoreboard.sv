@@ -7,11 +7,9 @@ module valu_scoreboard
 
   input  logic [1:0]   inc_valid,
   input  logic [15:0]  inc_reg,
-  input  logic         load_inc_valid,
-  input  logic [7:0]   load_inc_reg,
 
-  input  logic [2:0]   dec_valid,
-  input  logic [23:0]  dec_reg,
+  input  logic [1:0]   dec_valid,
+  input  logic [15:0]  dec_reg,
 
   output logic [255:0] busy
 );
@@ -30,15 +28,13 @@ module valu_scoreboard
     return hot;
   endfunction
 
-  logic [255:0] inc_hot [3];
-  logic [255:0] dec_hot [3];
+  logic [255:0] inc_hot [2];
+  logic [255:0] dec_hot [2];
 
   assign inc_hot[0] = select(inc_valid[0], inc_reg[7:0]);
   assign inc_hot[1] = select(inc_valid[1], inc_reg[15:8]);
-  assign inc_hot[2] = select(load_inc_valid, load_inc_reg);
   assign dec_hot[0] = select(dec_valid[0], dec_reg[7:0]);
   assign dec_hot[1] = select(dec_valid[1], dec_reg[15:8]);
-  assign dec_hot[2] = select(dec_valid[2], dec_reg[23:16]);
 
   logic [4:0] count [256];
 
@@ -47,8 +43,8 @@ module valu_scoreboard
     logic [1:0] down;
     logic [4:0] next;
 
-    assign up = 2'(inc_hot[0][r]) + 2'(inc_hot[1][r]) + 2'(inc_hot[2][r]);
-    assign down = 2'(dec_hot[0][r]) + 2'(dec_hot[1][r]) + 2'(dec_hot[2][r]);
+    assign up = 2'(inc_hot[0][r]) + 2'(inc_hot[1][r]);
+    assign down = 2'(dec_hot[0][r]) + 2'(dec_hot[1][r]);
     assign next = count[r] + 5'(up) - 5'(down);
 
     always_ff @(posedge clk) begin

@@ -4,7 +4,8 @@
 // firing it in the cycle of the last read. Every lane resource is booked
 // ahead: bank writes and array results in a table of future cycles, register
 // writes in the scoreboard, loads, stores and reductions against credits.
-// Decisions go into the issue register, which drives the spine to the lanes.
+// The lanes never stall, so the cycle of every write is known at issue and
+// its count is released early enough for a reader to meet it in the bypass.
 module valu_sequencer
   import valu_pkg::*;
 (
@@ -21,6 +22,7 @@ module valu_sequencer
   input  logic        d_load,
   input  logic        d_store,
   input  logic        d_illegal,
+  input  logic [3:1]  d_overlap,
   input  logic        d_mac,
   input  logic        d_swap,
   input  logic [1:0]  d_arr_en,
@@ -37,6 +39,9 @@ module valu_sequencer
   input  logic [5:0]  d_va_next,
   input  logic [5:0]  d_vb_next,
   input  logic [5:0]  d_vd_next,
+  input  logic [63:0] d_va_hot,
+  input  logic [63:0] d_vd_hot,
+  input  logic [255:0] d_rest_mask,
   input  logic [7:0]  d_tag,
   input  logic [1:0]  d_group,
   input  logic [1:0]  d_part_pairs,
@@ -45,6 +50,7 @@ module valu_sequencer
 
   // buffers, credits and crossings
   input  logic        mem_in_reset,
+  input  logic        buffers_empty,
   input  logic        lines_ready,
   input  logic        store_room,
   input  logic        red_return,
@@ -62,7 +68,7 @@ module valu_sequencer
   output logic [3:0]  alloc_status,
   output logic [6:0]  alloc_reports,
 
-  // write reports after the spine register
+  // write reports after the spine register, checked against the schedule
   input  logic [2:0]  rep_valid,
   input  logic [23:0] rep_reg,
 
@@ -99,7 +105,6 @@ module valu_sequencer
   logic [5:0] pend_q;
   logic [1:0] chain_q;
   logic [5:0] cur_reg [6];
-  logic       reads_next_q;
   logic [1:0] part_q;
   logic [4:0] pairs_left_q;
   logic [4:0] cur_cq;
@@ -116,6 +121,7 @@ module valu_sequencer
   logic [1:0] res_arr [7:10];
 
   logic [1:0] iss_write;
+  logic [4:0] iss_wsel;
 
   // registers of the first pair
   logic       swap;
@@ -190,43 +196,32 @@ module valu_sequencer
   logic [1:0] chain_now;
   logic [1:0] chain;
 
-  // The record is compared with each candidate register at once, and the
-  // pair's own register is picked afterwards, to keep the swap select late.
+  // Only a MAC of one pair (G of 1 or 2) chains, so the record is compared
+  // with the first pair's registers alone. Both candidates are compared at
+  // once and swap picks one afterwards.
   for (genvar a = 0; a < 2; a++) begin : g_chain
     logic on_vd;
     logic on_vd_next;
-    logic on_current;
     logic hit;
 
     assign on_vd = rec_reg[a] == d_vd;
     assign on_vd_next = rec_reg[a] == d_vd_next;
-    assign on_current = rec_reg[a] == cur_reg[3*a+2];
+    assign hit = ((a == 0) ? swap : ~swap) ? on_vd_next : on_vd;
 
-    always_comb begin
-      if (fired) begin
-        hit = on_current;
-      end else if ((a == 0) ? swap : ~swap) begin
-        hit = on_vd_next;
-      end else begin
-        hit = on_vd;
-      end
-    end
-
-    assign chain_now[a] = d_mac & arr_en[a] & rec_valid[a] & (rec_thread[a] == d_thread) & hit;
+    assign chain_now[a] = d_mac & ~d_group[1] & arr_en[a] & rec_valid[a]
+                        & (rec_thread[a] == d_thread) & hit;
   end
 
   assign chain = mid_pair ? chain_q : chain_now;
 
-  // operand reads of this cycle
-  logic       has_reads;
+  // operand reads of this cycle, for every pair
   logic [5:0] need_now;
   logic [5:0] pend;
   logic [5:0] first_in_bank;
   logic [5:0] read_now;
   logic       last_step;
 
-  assign has_reads = ~fired | reads_next_q;
-  assign need_now = has_reads ? (need & ~{chain[1], 2'b00, chain[0], 2'b00}) : 6'd0;
+  assign need_now = need & ~{chain[1], 2'b00, chain[0], 2'b00};
   assign pend = mid_pair ? pend_q : need_now;
 
   // The pair's reads end in this cycle when no two pending slots conflict.
@@ -245,13 +240,10 @@ module valu_sequencer
     return done;
   endfunction
 
-  logic [5:0] need_reads;
   logic [3:0] last_first;
 
-  assign need_reads = has_reads ? need : 6'd0;
-
   for (genvar c = 0; c < 4; c++) begin : g_last
-    assign last_first[c] = reads_end(need_reads & ~{c[1], 2'b00, c[0], 2'b00}, conflict);
+    assign last_first[c] = reads_end(need & ~{c[1], 2'b00, c[0], 2'b00}, conflict);
   end
 
   assign last_step = mid_pair ? reads_end(pend_q, conflict) : last_first[chain_now];
@@ -311,68 +303,44 @@ module valu_sequencer
 
   // scoreboard check at the start of an operation
   logic [255:0] busy;
-  logic [63:0]  src_mask;
-  logic [63:0]  dst_mask;
-  logic [63:0]  rest_mask;
   logic         counts_clear;
 
-  // the registers of a group, from the one-hot number of its first register
-  function automatic logic [63:0] group_mask(input logic [63:0] first, input logic [1:0] group);
-    logic [63:0] mask;
-    mask = first;
-    if (group != 2'd0) begin
-      mask = mask | {first[62:0], first[63]};
-    end
-    if (group[1]) begin
-      mask = mask | {first[61:0], first[63:62]} | {first[60:0], first[63:61]};
-    end
-    if (group == 2'd3) begin
-      mask = mask | {first[59:0], first[63:60]} | {first[58:0], first[63:59]}
-                  | {first[57:0], first[63:58]} | {first[56:0], first[63:57]};
-    end
-    return mask;
+  // Writes in the issue register are not counted yet. Each is tested against
+  // the operation's register ranges by its distance from the range start,
+  // which is shorter than a look-up in the masks.
+  logic [1:0] issued_rest;
+  logic [1:0] issued_vd;
+  logic [1:0] issued_vd_next;
+
+  function automatic logic in_group(input logic [5:0] register, input logic [5:0] first,
+                                    input logic [1:0] group);
+    logic [5:0] distance;
+    distance = register - first;
+    return (distance >> group) == 6'd0;
   endfunction
 
-  // A new operation can meet only the second half of a LOAD in the issue
-  // register, and the first half has already raised the count.
-  logic [63:0] issued [THREADS];
+  for (genvar a = 0; a < 2; a++) begin : g_issued
+    logic       same_thread;
+    logic [5:0] written;
+    logic       in_sources;
+    logic       in_rest_of_vd;
 
-  always_comb begin
-    for (int t = 0; t < THREADS; t++) begin
-      issued[t] = '0;
-      for (int a = 0; a < 2; a++) begin
-        if (iss_write[a] & (iss_thread == 2'(t))) begin
-          issued[t][iss_rd_reg_d[6*a +: 6]] = 1'b1;
-        end
-      end
-    end
+    assign same_thread = iss_write[a] & (iss_thread == d_thread);
+    assign written = iss_rd_reg_d[6*a +: 6];
+    assign in_sources = in_group(written, d_va, d_group) | in_group(written, d_vb, d_group);
+    assign in_rest_of_vd = in_group(written, d_vd, d_group) & ~in_group(written, d_vd, 2'd1);
+    assign issued_rest[a] = same_thread & ((writes & (in_sources | in_rest_of_vd))
+                                         | ((d_red | d_store) & (written == d_va)));
+    assign issued_vd[a] = same_thread & (written == d_vd);
+    assign issued_vd_next[a] = same_thread & (written == d_vd_next);
   end
 
-  // registers read and written
-  logic [63:0] va_hot;
-  logic [63:0] vb_hot;
+  // registers read and written, decoded in dispatch
   logic [63:0] vd_hot;
   logic [63:0] vd_next_hot;
 
-  assign va_hot = 64'd1 << d_va;
-  assign vb_hot = 64'd1 << d_vb;
-  assign vd_hot = 64'd1 << d_vd;
+  assign vd_hot = d_vd_hot;
   assign vd_next_hot = {vd_hot[62:0], vd_hot[63]};
-
-  always_comb begin
-    src_mask = '0;
-    dst_mask = '0;
-    if (writes) begin
-      src_mask = group_mask(va_hot, d_group) | group_mask(vb_hot, d_group);
-      dst_mask = group_mask(vd_hot, d_group);
-    end
-    if (d_red | d_store) begin
-      src_mask = va_hot;
-    end
-    if (d_load) begin
-      dst_mask = vd_hot;
-    end
-  end
 
   // The first destinations are checked on their own, so that the chain flags
   // that excuse them join at the end.
@@ -386,25 +354,22 @@ module valu_sequencer
 
   assign check_vd = writes | d_load;
   assign check_vd_next = writes & (d_group != 2'd0);
-  assign rest_mask = src_mask | (dst_mask & ~vd_hot & ~(check_vd_next ? vd_next_hot : 64'd0));
 
-  // every thread is checked at once and the thread picks the result
-  logic [THREADS-1:0] busy_rest_of;
-  logic [THREADS-1:0] busy_vd_of;
-  logic [THREADS-1:0] busy_vd_next_of;
+  // The thread picks its busy flags first, every group size is checked at
+  // once and the size picks the result.
+  logic [63:0] busy_thread;
+  logic [3:0]  busy_rest_of;
 
-  for (genvar t = 0; t < THREADS; t++) begin : g_check
-    logic [63:0] busy_thread;
+  assign busy_thread = busy[64*d_thread +: 64];
 
-    assign busy_thread = busy[64*t +: 64] | issued[t];
-    assign busy_rest_of[t] = |(busy_thread & rest_mask);
-    assign busy_vd_of[t] = |(busy_thread & vd_hot);
-    assign busy_vd_next_of[t] = |(busy_thread & vd_next_hot);
+  for (genvar g = 0; g < 4; g++) begin : g_check
+    assign busy_rest_of[g] = |(busy_thread & d_rest_mask[64*g +: 64]);
   end
 
-  assign busy_rest = busy_rest_of[d_thread];
-  assign busy_vd = busy_vd_of[d_thread];
-  assign busy_vd_next = busy_vd_next_of[d_thread];
+  assign busy_rest = (writes & busy_rest_of[d_group]) | ((d_red | d_store) & |(busy_thread & d_va_hot))
+                   | (|issued_rest);
+  assign busy_vd = |(busy_thread & vd_hot) | (|issued_vd);
+  assign busy_vd_next = |(busy_thread & vd_next_hot) | (|issued_vd_next);
   assign chain_vd = d_vd[0] ? chain_now[1] : chain_now[0];
   assign chain_vd_next = d_vd[0] ? chain_now[0] : chain_now[1];
 
@@ -434,6 +399,8 @@ module valu_sequencer
 
   // decision
   logic       abort_now;
+  logic [3:0] overlap;
+  logic       illegal;
   logic       starting;
   logic       go_restart;
   logic       go_drop;
@@ -452,14 +419,17 @@ module valu_sequencer
   assign abort_now = abort_q | mem_in_reset;
   assign starting = d_valid & ~in_op;
 
-  assign go_restart = starting & d_restart;
-  assign go_drop = starting & cq_room & (d_illegal | ((d_load | d_store) & abort_now));
+  // A restart in the abort state waits until both buffers have been emptied.
+  assign go_restart = starting & d_restart & ~mem_in_reset & (buffers_empty | ~abort_q);
+  assign overlap = {d_overlap, 1'b0};
+  assign illegal = d_illegal | overlap[d_group];
+  assign go_drop = starting & cq_room & (illegal | ((d_load | d_store) & abort_now));
   assign go_load = starting & d_load & ~abort_now & cq_room & counts_clear & lines_ready & ~load_hit;
   assign go_load_second = d_valid & in_op & d_load;
   assign go_store = starting & d_store & ~abort_now & cq_room & counts_clear & store_room
                   & ~iss_st_valid;
 
-  assign step_ok = in_op | (cq_room & counts_clear & (~d_red | (red_credit != 3'd0)));
+  assign step_ok = in_op | (~illegal & cq_room & counts_clear & (~d_red | (red_credit != 3'd0)));
   assign step_go = d_valid & arith & step_ok & (~last_step | ~res_hit);
   assign fire = step_go & last_step;
 
@@ -485,7 +455,7 @@ module valu_sequencer
   assign alloc = go_drop | go_load | go_store | (step_go & ~in_op);
 
   always_comb begin
-    if (d_illegal) begin
+    if (illegal) begin
       status = STATUS_ILLEGAL;
     end else if (go_drop) begin
       status = STATUS_ABORT;
@@ -582,7 +552,6 @@ module valu_sequencer
     if (fire) begin
       pairs_left_q <= pairs_now - 5'd1;
       part_q <= (d_multi & ~part_last) ? part_now + 2'd1 : 2'd0;
-      reads_next_q <= ~d_multi | part_last;
       for (int k = 0; k < 6; k++) begin
         if (d_single) begin
           cur_reg[k] <= slot_reg[k] + 6'd2;
@@ -720,6 +689,7 @@ module valu_sequencer
     iss_redkind <= d_redkind;
     iss_part <= d_multi ? part_now : 2'd0;
     iss_multi <= d_multi;
+    iss_wsel <= d_wsel;
     iss_cq <= op_cq;
     iss_thread <= d_thread;
     iss_st_reg <= d_va;
@@ -727,16 +697,57 @@ module valu_sequencer
     iss_ld_half <= go_load_second;
   end
 
-  // write counts
+  // Release schedule. A write issued in cycle c lands in cycle X = c + W
+  // and its count is lowered at the end of cycle X - 5, so the first reader
+  // that sees the lower count issues in X - 3 and meets the write in the
+  // bank in X, where the bypass hands over the new words. Entry k holds the
+  // writes released at the end of k cycles from now, loaded from the issue
+  // register at k = W - 6.
+  logic [1:0]  due_valid [6];
+  logic [15:0] due_reg [6];
+  logic [15:0] written_reg;
+
+  assign written_reg = {iss_thread, iss_rd_reg_d[11:6], iss_thread, iss_rd_reg_d[5:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 6; k++) begin
+        due_valid[k] <= '0;
+      end
+    end else begin
+      due_valid[0] <= due_valid[1];
+      for (int k = 1; k < 5; k++) begin
+        due_valid[k] <= due_valid[k+1] | (iss_wsel[k-1] ? iss_write : 2'b00);
+      end
+      due_valid[5] <= iss_wsel[4] ? iss_write : 2'b00;
+    end
+  end
+
+  // The result path bookings leave each entry at most one write per array.
+  always_ff @(posedge clk) begin
+    due_reg[0] <= due_reg[1];
+    for (int k = 1; k < 5; k++) begin
+      for (int a = 0; a < 2; a++) begin
+        if (iss_wsel[k-1] & iss_write[a]) begin
+          due_reg[k][8*a +: 8] <= written_reg[8*a +: 8];
+        end else begin
+          due_reg[k][8*a +: 8] <= due_reg[k+1][8*a +: 8];
+        end
+      end
+    end
+    due_reg[5] <= written_reg;
+  end
+
+  // Load halves land in c + 3 and c + 4, before the first read or write of
+  // any younger operation (its issue is two decisions later), so a load
+  // never raises a count.
   valu_scoreboard u_scoreboard (
     .clk(clk),
     .rst_n(rst_n),
     .inc_valid(iss_write),
-    .inc_reg({iss_thread, iss_rd_reg_d[11:6], iss_thread, iss_rd_reg_d[5:0]}),
-    .load_inc_valid(iss_ld_valid),
-    .load_inc_reg({iss_thread, iss_ld_reg}),
-    .dec_valid(rep_valid),
-    .dec_reg(rep_reg),
+    .inc_reg(written_reg),
+    .dec_valid(due_valid[0]),
+    .dec_reg(due_reg[0]),
     .busy(busy)
   );
 
@@ -756,5 +767,22 @@ module valu_sequencer
   assert property (@(posedge clk) disable iff (!rst_n) !double_book);
   assert property (@(posedge clk) disable iff (!rst_n) red_credit <= 3'd4);
   assert property (@(posedge clk) disable iff (!rst_n) !(go_load & step_go));
+
+  // a chain decided at the first read still holds at the fire
+  assert property (@(posedge clk) disable iff (!rst_n) fire |-> (chain == chain_now));
+
+  // Every write report matches the schedule: an array write released at the
+  // end of cycle X - 5 reports in X + 2, a load half in c + 5.
+  for (genvar a = 0; a < 2; a++) begin : g_report_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n, 7) |-> (rep_valid[a] == $past(due_valid[0][a], 7)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      ($past(rst_n, 7) & rep_valid[a]) |-> (rep_reg[8*a +: 8] == $past(due_reg[0][8*a +: 8], 7)));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 5) |-> (rep_valid[2] == $past(iss_ld_valid, 5)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(rst_n, 5) & rep_valid[2]) |-> (rep_reg[23:16] == $past({iss_thread, iss_ld_reg}, 5)));
 
 endmodule

@@ -14,6 +14,7 @@ module valu_store_buffer
   input  logic         line_valid,
   input  logic [511:0] line_data,
   output logic         room,
+  output logic         empty,
 
   // memory side
   input  logic         mem_clk,
@@ -74,6 +75,7 @@ module valu_store_buffer
       write_ptr <= '0;
       write_gray_low <= '0;
       room <= 1'b0;
+      empty <= 1'b0;
     end else begin
       if (mem_in_reset) begin
         booked <= read_seen;
@@ -89,6 +91,7 @@ module valu_store_buffer
         end
       end
       room <= ~mem_in_reset & (booked - read_seen <= 7'd62);
+      empty <= ~mem_in_reset & (booked == read_seen);
     end
   end
 

@@ -85,18 +85,21 @@ module valu_top
   );
 
   // Handshakes drop as soon as a reset is asserted, before the first edge
-  // that clears their registers, so no port takes a transfer in reset.
+  // that clears their registers, so no port takes a transfer in reset. The
+  // gate takes the synchronizer output, which falls with the port, so that
+  // no reset port has a path to an output port. A core reset reaches
+  // ld_ready and st_valid through core_in_reset.
   logic op_ready_q;
   logic cmp_valid_q;
   logic red_valid_q;
   logic ld_ready_q;
   logic st_valid_q;
 
-  assign op_ready = op_ready_q & core_rst_n;
-  assign cmp_valid = cmp_valid_q & core_rst_n;
-  assign red_valid = red_valid_q & core_rst_n;
-  assign ld_ready = ld_ready_q & mem_rst_n & core_rst_n;
-  assign st_valid = st_valid_q & mem_rst_n & core_rst_n;
+  assign op_ready = op_ready_q & core_reset_n;
+  assign cmp_valid = cmp_valid_q & core_reset_n;
+  assign red_valid = red_valid_q & core_reset_n;
+  assign ld_ready = ld_ready_q & mem_reset_n;
+  assign st_valid = st_valid_q & mem_reset_n;
 
   // dispatch
   logic       take;
@@ -109,6 +112,7 @@ module valu_top
   logic       d_load;
   logic       d_store;
   logic       d_illegal;
+  logic [3:1] d_overlap;
   logic       d_mac;
   logic       d_swap;
   logic [1:0] d_arr_en;
@@ -125,6 +129,9 @@ module valu_top
   logic [5:0] d_va_next;
   logic [5:0] d_vb_next;
   logic [5:0] d_vd_next;
+  logic [63:0] d_va_hot;
+  logic [63:0] d_vd_hot;
+  logic [255:0] d_rest_mask;
   logic [7:0] d_tag;
   logic [1:0] d_group;
   logic [1:0] d_part_pairs;
@@ -147,6 +154,7 @@ module valu_top
     .d_load(d_load),
     .d_store(d_store),
     .d_illegal(d_illegal),
+    .d_overlap(d_overlap),
     .d_mac(d_mac),
     .d_swap(d_swap),
     .d_arr_en(d_arr_en),
@@ -163,6 +171,9 @@ module valu_top
     .d_va_next(d_va_next),
     .d_vb_next(d_vb_next),
     .d_vd_next(d_vd_next),
+    .d_va_hot(d_va_hot),
+    .d_vd_hot(d_vd_hot),
+    .d_rest_mask(d_rest_mask),
     .d_tag(d_tag),
     .d_group(d_group),
     .d_part_pairs(d_part_pairs),
@@ -172,6 +183,8 @@ module valu_top
   // sequencer
   logic        load_start;
   logic        store_start;
+  logic        load_empty;
+  logic        store_empty;
   logic        lines_ready;
   logic        store_room;
   logic        red_return;
@@ -219,6 +232,7 @@ module valu_top
     .d_load(d_load),
     .d_store(d_store),
     .d_illegal(d_illegal),
+    .d_overlap(d_overlap),
     .d_mac(d_mac),
     .d_swap(d_swap),
     .d_arr_en(d_arr_en),
@@ -235,12 +249,16 @@ module valu_top
     .d_va_next(d_va_next),
     .d_vb_next(d_vb_next),
     .d_vd_next(d_vd_next),
+    .d_va_hot(d_va_hot),
+    .d_vd_hot(d_vd_hot),
+    .d_rest_mask(d_rest_mask),
     .d_tag(d_tag),
     .d_group(d_group),
     .d_part_pairs(d_part_pairs),
     .d_wsel(d_wsel),
     .take(take),
     .mem_in_reset(mem_in_reset),
+    .buffers_empty(load_empty & store_empty),
     .lines_ready(lines_ready),
     .store_room(store_room),
     .red_return(red_return),
@@ -304,7 +322,8 @@ module valu_top
     .read_valid(iss_ld_valid),
     .read_half(iss_ld_half),
     .read_data(load_line),
-    .lines_ready(lines_ready)
+    .lines_ready(lines_ready),
+    .empty(load_empty)
   );
 
   always_ff @(posedge core_clk) begin
@@ -380,6 +399,7 @@ module valu_top
     .line_valid(st_line_valid),
     .line_data(std_line),
     .room(store_room),
+    .empty(store_empty),
     .mem_clk(mem_clk),
     .mem_rst_n(mem_reset_n),
     .core_in_reset(core_in_reset),
@@ -388,114 +408,227 @@ module valu_top
     .st_ready(st_ready)
   );
 
-  // lanes
+  // Spine register, one copy per lane. Fields that both arrays share, the
+  // thread among them, are registered once and fanned out at the pins.
   logic [3:0]   lane_rst_n;
-  logic [2:0]   lane_wbk_valid [4];
-  logic [23:0]  lane_wbk_reg [4];
-  logic [14:0]  lane_wbk_cq [4];
-  logic [3:0]   lane_rdp_valid;
-  logic [255:0] lane_rdp_data;
+  logic [5:0]   spine_rd_en [LANES];
+  logic [1:0]   spine_fire [LANES];
+  logic         spine_st_read [LANES];
+  logic         spine_ldw_valid [LANES];
+  logic [1:0]   spine_thread [LANES];
+  logic [11:0]  spine_rd_reg_a [LANES];
+  logic [11:0]  spine_rd_reg_b [LANES];
+  logic [11:0]  spine_rd_reg_d [LANES];
+  logic [1:0]   spine_chain [LANES];
+  logic [2:0]   spine_op [LANES];
+  logic         spine_high [LANES];
+  logic [1:0]   spine_ew [LANES];
+  logic         spine_signed [LANES];
+  logic         spine_sat [LANES];
+  logic [1:0]   spine_redkind [LANES];
+  logic [1:0]   spine_part [LANES];
+  logic         spine_multi [LANES];
+  logic [4:0]   spine_cq [LANES];
+  logic [5:0]   spine_st_reg [LANES];
+  logic [7:0]   spine_ldw_reg [LANES];
+  logic         spine_ldw_half [LANES];
+  logic [4:0]   spine_ldw_cq [LANES];
 
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [5:0]  rd_en;
-    logic [1:0]  thread;
-    logic [11:0] rd_reg_a;
-    logic [11:0] rd_reg_b;
-    logic [11:0] rd_reg_d;
-    logic [1:0]  fire;
-    logic [1:0]  chain;
-    logic [2:0]  op;
-    logic        high;
-    logic [1:0]  ew;
-    logic        is_signed;
-    logic        sat;
-    logic [1:0]  redkind;
-    logic [1:0]  part;
-    logic        multi;
-    logic [4:0]  cq;
-    logic        st_read;
-    logic [5:0]  st_reg;
-    logic        ldw_valid;
-    logic [7:0]  ldw_reg;
-    logic        ldw_half;
-    logic [4:0]  ldw_cq;
-    logic [7:0]  unused_scan;
-
-    // Spine register, one copy per lane. Fields that both arrays share, the
-    // thread among them, are registered once and fanned out at the pins.
-    always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < LANES; l++) begin
       lane_rst_n[l] <= core_reset_n;
       if (!core_reset_n) begin
-        rd_en <= '0;
-        fire <= '0;
-        st_read <= 1'b0;
-        ldw_valid <= 1'b0;
+        spine_rd_en[l] <= '0;
+        spine_fire[l] <= '0;
+        spine_st_read[l] <= 1'b0;
+        spine_ldw_valid[l] <= 1'b0;
       end else begin
-        rd_en <= iss_rd_en;
-        fire <= iss_fire;
-        st_read <= iss_st_valid;
-        ldw_valid <= ld_stage_valid;
+        spine_rd_en[l] <= iss_rd_en;
+        spine_fire[l] <= iss_fire;
+        spine_st_read[l] <= iss_st_valid;
+        spine_ldw_valid[l] <= ld_stage_valid;
       end
     end
-
-    always_ff @(posedge core_clk) begin
-      thread <= iss_thread;
-      rd_reg_a <= iss_rd_reg_a;
-      rd_reg_b <= iss_rd_reg_b;
-      rd_reg_d <= iss_rd_reg_d;
-      chain <= iss_chain;
-      op <= iss_op;
-      high <= iss_high;
-      ew <= iss_ew;
-      is_signed <= iss_signed;
-      sat <= iss_sat;
-      redkind <= iss_redkind;
-      part <= iss_part;
-      multi <= iss_multi;
-      cq <= iss_cq;
-      st_reg <= iss_st_reg;
-      ldw_reg <= ld_stage_reg;
-      ldw_half <= ld_stage_half;
-      ldw_cq <= ld_stage_cq;
-    end
-
-    valu_lane u_lane (
-      .core_clk(core_clk),
-      .core_rst_n(lane_rst_n[l]),
-      .iss_rd_en(rd_en),
-      .iss_rd_reg_a({thread, rd_reg_a[11:6], thread, rd_reg_a[5:0]}),
-      .iss_rd_reg_b({thread, rd_reg_b[11:6], thread, rd_reg_b[5:0]}),
-      .iss_rd_reg_d({thread, rd_reg_d[11:6], thread, rd_reg_d[5:0]}),
-      .iss_fire(fire),
-      .iss_op({op, op}),
-      .iss_high({high, high}),
-      .iss_ew({ew, ew}),
-      .iss_signed({is_signed, is_signed}),
-      .iss_sat({sat, sat}),
-      .iss_redkind({redkind, redkind}),
-      .iss_chain(chain),
-      .iss_sub({part, multi, part, 1'b0}),
-      .iss_wr_reg({thread, rd_reg_d[11:6], thread, rd_reg_d[5:0]}),
-      .iss_cq({cq, cq}),
-      .iss_st_valid(st_read),
-      .iss_st_reg({thread, st_reg}),
-      .ldw_valid(ldw_valid),
-      .ldw_reg(ldw_reg),
-      .ldw_half(ldw_half),
-      .ldw_cq(ldw_cq),
-      .ldw_data(ld_line[128*l +: 128]),
-      .std_valid(lane_std_valid[l]),
-      .std_data(lane_std_data[128*l +: 128]),
-      .rdp_valid(lane_rdp_valid[l]),
-      .rdp_data(lane_rdp_data[64*l +: 64]),
-      .wbk_valid(lane_wbk_valid[l]),
-      .wbk_reg(lane_wbk_reg[l]),
-      .wbk_cq(lane_wbk_cq[l]),
-      .scan_en(scan_en),
-      .scan_in(8'd0),
-      .scan_out(unused_scan)
-    );
   end
+
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      spine_thread[l] <= iss_thread;
+      spine_rd_reg_a[l] <= iss_rd_reg_a;
+      spine_rd_reg_b[l] <= iss_rd_reg_b;
+      spine_rd_reg_d[l] <= iss_rd_reg_d;
+      spine_chain[l] <= iss_chain;
+      spine_op[l] <= iss_op;
+      spine_high[l] <= iss_high;
+      spine_ew[l] <= iss_ew;
+      spine_signed[l] <= iss_signed;
+      spine_sat[l] <= iss_sat;
+      spine_redkind[l] <= iss_redkind;
+      spine_part[l] <= iss_part;
+      spine_multi[l] <= iss_multi;
+      spine_cq[l] <= iss_cq;
+      spine_st_reg[l] <= iss_st_reg;
+      spine_ldw_reg[l] <= ld_stage_reg;
+      spine_ldw_half[l] <= ld_stage_half;
+      spine_ldw_cq[l] <= ld_stage_cq;
+    end
+  end
+
+  // lanes
+  logic [2:0]   lane_wbk_valid [LANES];
+  logic [23:0]  lane_wbk_reg [LANES];
+  logic [14:0]  lane_wbk_cq [LANES];
+  logic [3:0]   lane_rdp_valid;
+  logic [255:0] lane_rdp_data;
+  logic [7:0]   lane_scan_out [LANES];
+
+  valu_lane u_lane_0 (
+    .core_clk(core_clk),
+    .core_rst_n(lane_rst_n[0]),
+    .iss_rd_en(spine_rd_en[0]),
+    .iss_rd_reg_a({spine_thread[0], spine_rd_reg_a[0][11:6], spine_thread[0], spine_rd_reg_a[0][5:0]}),
+    .iss_rd_reg_b({spine_thread[0], spine_rd_reg_b[0][11:6], spine_thread[0], spine_rd_reg_b[0][5:0]}),
+    .iss_rd_reg_d({spine_thread[0], spine_rd_reg_d[0][11:6], spine_thread[0], spine_rd_reg_d[0][5:0]}),
+    .iss_fire(spine_fire[0]),
+    .iss_op({spine_op[0], spine_op[0]}),
+    .iss_high({spine_high[0], spine_high[0]}),
+    .iss_ew({spine_ew[0], spine_ew[0]}),
+    .iss_signed({spine_signed[0], spine_signed[0]}),
+    .iss_sat({spine_sat[0], spine_sat[0]}),
+    .iss_redkind({spine_redkind[0], spine_redkind[0]}),
+    .iss_chain(spine_chain[0]),
+    .iss_sub({spine_part[0], spine_multi[0], spine_part[0], 1'b0}),
+    .iss_wr_reg({spine_thread[0], spine_rd_reg_d[0][11:6], spine_thread[0], spine_rd_reg_d[0][5:0]}),
+    .iss_cq({spine_cq[0], spine_cq[0]}),
+    .iss_st_valid(spine_st_read[0]),
+    .iss_st_reg({spine_thread[0], spine_st_reg[0]}),
+    .ldw_valid(spine_ldw_valid[0]),
+    .ldw_reg(spine_ldw_reg[0]),
+    .ldw_half(spine_ldw_half[0]),
+    .ldw_cq(spine_ldw_cq[0]),
+    .ldw_data(ld_line[0 +: 128]),
+    .std_valid(lane_std_valid[0]),
+    .std_data(lane_std_data[0 +: 128]),
+    .rdp_valid(lane_rdp_valid[0]),
+    .rdp_data(lane_rdp_data[0 +: 64]),
+    .wbk_valid(lane_wbk_valid[0]),
+    .wbk_reg(lane_wbk_reg[0]),
+    .wbk_cq(lane_wbk_cq[0]),
+    .scan_en(scan_en),
+    .scan_in(8'd0),
+    .scan_out(lane_scan_out[0])
+  );
+
+  valu_lane u_lane_1 (
+    .core_clk(core_clk),
+    .core_rst_n(lane_rst_n[1]),
+    .iss_rd_en(spine_rd_en[1]),
+    .iss_rd_reg_a({spine_thread[1], spine_rd_reg_a[1][11:6], spine_thread[1], spine_rd_reg_a[1][5:0]}),
+    .iss_rd_reg_b({spine_thread[1], spine_rd_reg_b[1][11:6], spine_thread[1], spine_rd_reg_b[1][5:0]}),
+    .iss_rd_reg_d({spine_thread[1], spine_rd_reg_d[1][11:6], spine_thread[1], spine_rd_reg_d[1][5:0]}),
+    .iss_fire(spine_fire[1]),
+    .iss_op({spine_op[1], spine_op[1]}),
+    .iss_high({spine_high[1], spine_high[1]}),
+    .iss_ew({spine_ew[1], spine_ew[1]}),
+    .iss_signed({spine_signed[1], spine_signed[1]}),
+    .iss_sat({spine_sat[1], spine_sat[1]}),
+    .iss_redkind({spine_redkind[1], spine_redkind[1]}),
+    .iss_chain(spine_chain[1]),
+    .iss_sub({spine_part[1], spine_multi[1], spine_part[1], 1'b0}),
+    .iss_wr_reg({spine_thread[1], spine_rd_reg_d[1][11:6], spine_thread[1], spine_rd_reg_d[1][5:0]}),
+    .iss_cq({spine_cq[1], spine_cq[1]}),
+    .iss_st_valid(spine_st_read[1]),
+    .iss_st_reg({spine_thread[1], spine_st_reg[1]}),
+    .ldw_valid(spine_ldw_valid[1]),
+    .ldw_reg(spine_ldw_reg[1]),
+    .ldw_half(spine_ldw_half[1]),
+    .ldw_cq(spine_ldw_cq[1]),
+    .ldw_data(ld_line[128 +: 128]),
+    .std_valid(lane_std_valid[1]),
+    .std_data(lane_std_data[128 +: 128]),
+    .rdp_valid(lane_rdp_valid[1]),
+    .rdp_data(lane_rdp_data[64 +: 64]),
+    .wbk_valid(lane_wbk_valid[1]),
+    .wbk_reg(lane_wbk_reg[1]),
+    .wbk_cq(lane_wbk_cq[1]),
+    .scan_en(scan_en),
+    .scan_in(8'd0),
+    .scan_out(lane_scan_out[1])
+  );
+
+  valu_lane u_lane_2 (
+    .core_clk(core_clk),
+    .core_rst_n(lane_rst_n[2]),
+    .iss_rd_en(spine_rd_en[2]),
+    .iss_rd_reg_a({spine_thread[2], spine_rd_reg_a[2][11:6], spine_thread[2], spine_rd_reg_a[2][5:0]}),
+    .iss_rd_reg_b({spine_thread[2], spine_rd_reg_b[2][11:6], spine_thread[2], spine_rd_reg_b[2][5:0]}),
+    .iss_rd_reg_d({spine_thread[2], spine_rd_reg_d[2][11:6], spine_thread[2], spine_rd_reg_d[2][5:0]}),
+    .iss_fire(spine_fire[2]),
+    .iss_op({spine_op[2], spine_op[2]}),
+    .iss_high({spine_high[2], spine_high[2]}),
+    .iss_ew({spine_ew[2], spine_ew[2]}),
+    .iss_signed({spine_signed[2], spine_signed[2]}),
+    .iss_sat({spine_sat[2], spine_sat[2]}),
+    .iss_redkind({spine_redkind[2], spine_redkind[2]}),
+    .iss_chain(spine_chain[2]),
+    .iss_sub({spine_part[2], spine_multi[2], spine_part[2], 1'b0}),
+    .iss_wr_reg({spine_thread[2], spine_rd_reg_d[2][11:6], spine_thread[2], spine_rd_reg_d[2][5:0]}),
+    .iss_cq({spine_cq[2], spine_cq[2]}),
+    .iss_st_valid(spine_st_read[2]),
+    .iss_st_reg({spine_thread[2], spine_st_reg[2]}),
+    .ldw_valid(spine_ldw_valid[2]),
+    .ldw_reg(spine_ldw_reg[2]),
+    .ldw_half(spine_ldw_half[2]),
+    .ldw_cq(spine_ldw_cq[2]),
+    .ldw_data(ld_line[256 +: 128]),
+    .std_valid(lane_std_valid[2]),
+    .std_data(lane_std_data[256 +: 128]),
+    .rdp_valid(lane_rdp_valid[2]),
+    .rdp_data(lane_rdp_data[128 +: 64]),
+    .wbk_valid(lane_wbk_valid[2]),
+    .wbk_reg(lane_wbk_reg[2]),
+    .wbk_cq(lane_wbk_cq[2]),
+    .scan_en(scan_en),
+    .scan_in(8'd0),
+    .scan_out(lane_scan_out[2])
+  );
+
+  valu_lane u_lane_3 (
+    .core_clk(core_clk),
+    .core_rst_n(lane_rst_n[3]),
+    .iss_rd_en(spine_rd_en[3]),
+    .iss_rd_reg_a({spine_thread[3], spine_rd_reg_a[3][11:6], spine_thread[3], spine_rd_reg_a[3][5:0]}),
+    .iss_rd_reg_b({spine_thread[3], spine_rd_reg_b[3][11:6], spine_thread[3], spine_rd_reg_b[3][5:0]}),
+    .iss_rd_reg_d({spine_thread[3], spine_rd_reg_d[3][11:6], spine_thread[3], spine_rd_reg_d[3][5:0]}),
+    .iss_fire(spine_fire[3]),
+    .iss_op({spine_op[3], spine_op[3]}),
+    .iss_high({spine_high[3], spine_high[3]}),
+    .iss_ew({spine_ew[3], spine_ew[3]}),
+    .iss_signed({spine_signed[3], spine_signed[3]}),
+    .iss_sat({spine_sat[3], spine_sat[3]}),
+    .iss_redkind({spine_redkind[3], spine_redkind[3]}),
+    .iss_chain(spine_chain[3]),
+    .iss_sub({spine_part[3], spine_multi[3], spine_part[3], 1'b0}),
+    .iss_wr_reg({spine_thread[3], spine_rd_reg_d[3][11:6], spine_thread[3], spine_rd_reg_d[3][5:0]}),
+    .iss_cq({spine_cq[3], spine_cq[3]}),
+    .iss_st_valid(spine_st_read[3]),
+    .iss_st_reg({spine_thread[3], spine_st_reg[3]}),
+    .ldw_valid(spine_ldw_valid[3]),
+    .ldw_reg(spine_ldw_reg[3]),
+    .ldw_half(spine_ldw_half[3]),
+    .ldw_cq(spine_ldw_cq[3]),
+    .ldw_data(ld_line[384 +: 128]),
+    .std_valid(lane_std_valid[3]),
+    .std_data(lane_std_data[384 +: 128]),
+    .rdp_valid(lane_rdp_valid[3]),
+    .rdp_data(lane_rdp_data[192 +: 64]),
+    .wbk_valid(lane_wbk_valid[3]),
+    .wbk_reg(lane_wbk_reg[3]),
+    .wbk_cq(lane_wbk_cq[3]),
+    .scan_en(scan_en),
+    .scan_in(8'd0),
+    .scan_out(lane_scan_out[3])
+  );
 
   // write reports, taken when all four lanes report
   always_ff @(posedge core_clk) begin

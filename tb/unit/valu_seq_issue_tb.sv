@@ -1,8 +1,10 @@
 `timescale 1ps/1ps
 
-// Directed issue checks on dispatch, sequencer and completion queue. The
-// lanes are replaced by a model that returns each write report W + 2 cycles
-// after the issue register, as the spine does.
+// Issue checks on dispatch, sequencer and completion queue. The lanes are
+// replaced by a model that returns each write report W + 2 cycles after the
+// issue register, as the spine does, and that checks every bank read and
+// write against the writes scheduled before it. Directed cases pin the issue
+// distances of dependent operations, then a random run looks for hazards.
 module valu_seq_issue_tb;
   import valu_pkg::*;
 
@@ -19,6 +21,7 @@ module valu_seq_issue_tb;
   logic        op_ready;
 
   logic       mem_in_reset = 1'b0;
+  logic       buffers_empty = 1'b1;
   logic       lines_ready = 1'b0;
   logic       store_room = 1'b1;
   logic       red_return = 1'b0;
@@ -34,6 +37,9 @@ module valu_seq_issue_tb;
   logic [2:0] d_aop;
   logic [5:0] d_va, d_vb, d_vd, d_va_next, d_vb_next, d_vd_next;
   logic [7:0] d_tag;
+  logic [63:0] d_va_hot, d_vd_hot;
+  logic [3:1]  d_overlap;
+  logic [255:0] d_rest_mask;
   logic [4:0] d_wsel;
 
   valu_dispatch u_dispatch (
@@ -41,9 +47,9 @@ module valu_seq_issue_tb;
     .op_valid(op_valid), .op_data(op_data), .op_ready(op_ready), .take(take),
     .d_valid(d_valid), .d_restart(d_restart), .d_thread(d_thread), .d_single(d_single),
     .d_multi(d_multi), .d_red(d_red), .d_load(d_load), .d_store(d_store),
-    .d_illegal(d_illegal), .d_mac(d_mac), .d_swap(d_swap), .d_arr_en(d_arr_en), .d_need(d_need), .d_aop(d_aop), .d_high(d_high), .d_ew(d_ew),
+    .d_illegal(d_illegal), .d_overlap(d_overlap), .d_mac(d_mac), .d_swap(d_swap), .d_arr_en(d_arr_en), .d_need(d_need), .d_aop(d_aop), .d_high(d_high), .d_ew(d_ew),
     .d_signed(d_signed), .d_sat(d_sat), .d_redkind(d_redkind), .d_va(d_va), .d_vb(d_vb),
-    .d_vd(d_vd), .d_va_next(d_va_next), .d_vb_next(d_vb_next), .d_vd_next(d_vd_next), .d_tag(d_tag), .d_group(d_group), .d_part_pairs(d_part_pairs),
+    .d_vd(d_vd), .d_va_next(d_va_next), .d_vb_next(d_vb_next), .d_vd_next(d_vd_next), .d_va_hot(d_va_hot), .d_vd_hot(d_vd_hot), .d_rest_mask(d_rest_mask), .d_tag(d_tag), .d_group(d_group), .d_part_pairs(d_part_pairs),
     .d_wsel(d_wsel)
   );
 
@@ -80,11 +86,11 @@ module valu_seq_issue_tb;
     .clk(clk), .rst_n(rst_n),
     .d_valid(d_valid), .d_restart(d_restart), .d_thread(d_thread), .d_single(d_single),
     .d_multi(d_multi), .d_red(d_red), .d_load(d_load), .d_store(d_store),
-    .d_illegal(d_illegal), .d_mac(d_mac), .d_swap(d_swap), .d_arr_en(d_arr_en), .d_need(d_need), .d_aop(d_aop), .d_high(d_high), .d_ew(d_ew),
+    .d_illegal(d_illegal), .d_overlap(d_overlap), .d_mac(d_mac), .d_swap(d_swap), .d_arr_en(d_arr_en), .d_need(d_need), .d_aop(d_aop), .d_high(d_high), .d_ew(d_ew),
     .d_signed(d_signed), .d_sat(d_sat), .d_redkind(d_redkind), .d_va(d_va), .d_vb(d_vb),
-    .d_vd(d_vd), .d_va_next(d_va_next), .d_vb_next(d_vb_next), .d_vd_next(d_vd_next), .d_tag(d_tag), .d_group(d_group), .d_part_pairs(d_part_pairs),
+    .d_vd(d_vd), .d_va_next(d_va_next), .d_vb_next(d_vb_next), .d_vd_next(d_vd_next), .d_va_hot(d_va_hot), .d_vd_hot(d_vd_hot), .d_rest_mask(d_rest_mask), .d_tag(d_tag), .d_group(d_group), .d_part_pairs(d_part_pairs),
     .d_wsel(d_wsel), .take(take),
-    .mem_in_reset(mem_in_reset), .lines_ready(lines_ready), .store_room(store_room),
+    .mem_in_reset(mem_in_reset), .buffers_empty(buffers_empty), .lines_ready(lines_ready), .store_room(store_room),
     .red_return(red_return), .load_start(load_start), .store_start(store_start),
     .abort_state(abort_state), .retired(cmp_valid), .alloc_valid(alloc_valid), .alloc_index(alloc_index),
     .alloc_thread(alloc_thread), .alloc_tag(alloc_tag), .alloc_status(alloc_status),
@@ -129,6 +135,7 @@ module valu_seq_issue_tb;
 
   // per-tag records
   int accept_cyc [256];
+  int first_issue [256];
   int first_fire [256];
   int last_fire [256];
   int fires [256];
@@ -139,6 +146,21 @@ module valu_seq_issue_tb;
   int st_cyc [256];
   logic [63:0] written [256];
   logic [7:0] tag_of_cq [32];
+  int serial_of_cq [32];
+  int serials = 0;
+  int completions = 0;
+
+  // Ordering records for each {thread, register}: the latest write and read
+  // of the newest operation that touched it, and the latest of all older ones.
+  int newest_write_op [256];
+  int newest_write [256];
+  int older_write [256];
+  int newest_read_op [256];
+  int newest_read [256];
+  int older_read [256];
+  int bank_write_cyc [SLOTS][4];
+  int bank_write_reg [SLOTS][4];
+  logic [1:0] reads_since_fire [2];
 
   initial begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -146,9 +168,13 @@ module valu_seq_issue_tb;
       sched_st[i] = 1'b0;
       sched_red[i] = 1'b0;
       sched_credit[i] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        bank_write_cyc[i][b] = -1;
+      end
     end
     for (int t = 0; t < 256; t++) begin
       accept_cyc[t] = -1;
+      first_issue[t] = -1;
       first_fire[t] = -1;
       last_fire[t] = -1;
       fires[t] = 0;
@@ -158,8 +184,75 @@ module valu_seq_issue_tb;
       ld_cyc[t] = -1;
       st_cyc[t] = -1;
       written[t] = '0;
+      newest_write_op[t] = -1;
+      newest_write[t] = -100;
+      older_write[t] = -100;
+      newest_read_op[t] = -1;
+      newest_read[t] = -100;
+      older_read[t] = -100;
     end
+    reads_since_fire[0] = '0;
+    reads_since_fire[1] = '0;
   end
+
+  function automatic int later(input int x, input int y);
+    return (x > y) ? x : y;
+  endfunction
+
+  // A read in cycle r must see every older write (bank or bypass) and no
+  // younger one.
+  task automatic note_read(input int r, input logic [7:0] register, input int op);
+    int limit;
+    limit = (newest_write_op[register] == op) ? older_write[register]
+                                               : later(older_write[register], newest_write[register]);
+    if (r < limit) begin
+      $error("read of t%0d v%0d in cycle %0d misses the write in cycle %0d",
+             register[7:6], register[5:0], r, limit);
+      errors++;
+    end
+    if (newest_read_op[register] != op) begin
+      older_read[register] = later(older_read[register], newest_read[register]);
+      newest_read_op[register] = op;
+      newest_read[register] = r;
+    end else begin
+      newest_read[register] = later(newest_read[register], r);
+    end
+  endtask
+
+  // A write in cycle x must land after every older write and every older read
+  // of its register, and share its bank's write port only with its own pair.
+  task automatic note_write(input int x, input logic [7:0] register, input int op);
+    int limit;
+    int slot;
+    limit = (newest_write_op[register] == op) ? older_write[register]
+                                               : later(older_write[register], newest_write[register]);
+    if (x <= limit) begin
+      $error("write of t%0d v%0d in cycle %0d, older write in cycle %0d",
+             register[7:6], register[5:0], x, limit);
+      errors++;
+    end
+    limit = (newest_read_op[register] == op) ? older_read[register]
+                                              : later(older_read[register], newest_read[register]);
+    if (x <= limit) begin
+      $error("write of t%0d v%0d in cycle %0d, older read in cycle %0d",
+             register[7:6], register[5:0], x, limit);
+      errors++;
+    end
+    if (newest_write_op[register] != op) begin
+      older_write[register] = later(older_write[register], newest_write[register]);
+      newest_write_op[register] = op;
+      newest_write[register] = x;
+    end else begin
+      newest_write[register] = later(newest_write[register], x);
+    end
+    slot = x % SLOTS;
+    if (bank_write_cyc[slot][register[1:0]] == x && bank_write_reg[slot][register[1:0]] != register) begin
+      $error("two entries of bank %0d written in cycle %0d", register[1:0], x);
+      errors++;
+    end
+    bank_write_cyc[slot][register[1:0]] = x;
+    bank_write_reg[slot][register[1:0]] = register;
+  endtask
 
   always @(posedge clk) begin
     int slot;
@@ -170,6 +263,26 @@ module valu_seq_issue_tb;
       end
       if (alloc_valid) begin
         tag_of_cq[alloc_index] = alloc_tag;
+        serial_of_cq[alloc_index] = serials;
+        serials++;
+      end
+      if ((iss_rd_en != 6'd0 || iss_fire != 2'd0 || iss_st_valid || iss_ld_valid)
+          && first_issue[tag_of_cq[iss_cq]] < 0) begin
+        first_issue[tag_of_cq[iss_cq]] = cyc;
+      end
+      for (int a = 0; a < 2; a++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (iss_rd_en[3*a+k]) begin
+            logic [5:0] register;
+            register = (k == 0) ? iss_rd_reg_a[6*a +: 6] : (k == 1) ? iss_rd_reg_b[6*a +: 6]
+                                                                  : iss_rd_reg_d[6*a +: 6];
+            note_read(cyc + 3, {iss_thread, register}, serial_of_cq[iss_cq]);
+          end
+        end
+        reads_since_fire[a] = reads_since_fire[a] | iss_rd_en[3*a +: 2];
+      end
+      if (iss_st_valid) begin
+        note_read(cyc + 3, {iss_thread, iss_st_reg}, serial_of_cq[iss_cq]);
       end
       for (int a = 0; a < 2; a++) begin
         if (iss_fire[a]) begin
@@ -180,12 +293,21 @@ module valu_seq_issue_tb;
           fires[tag]++;
           if (iss_op != AOP_RED) written[tag][iss_rd_reg_d[6*a +: 6]] = 1'b1;
           if (iss_chain[a] & (iss_op == AOP_MAC)) chained[tag]++;
+          // every pair fires in the cycle of its own last read
+          if (iss_rd_en == 6'd0
+              || reads_since_fire[a] != ((iss_op == AOP_RED) ? 2'b01 : 2'b11)) begin
+            $error("array %0d fired without its own operand reads", a);
+            errors++;
+          end
+          reads_since_fire[a] = '0;
           if (iss_op == AOP_RED) begin
             slot = (cyc + 11) % SLOTS;
             sched_red[slot] = 1'b1;
             sched_red_cq[slot] = iss_cq;
             sched_credit[(cyc + 13) % SLOTS] = 1'b1;
           end else begin
+            note_write(cyc + latency(iss_op, iss_ew), {iss_thread, iss_rd_reg_d[6*a +: 6]},
+                       serial_of_cq[iss_cq]);
             slot = (cyc + latency(iss_op, iss_ew) + 2) % SLOTS;
             if (sched_valid[slot][a]) begin
               $error("two results of array %0d in one cycle", a);
@@ -198,6 +320,7 @@ module valu_seq_issue_tb;
         end
       end
       if (iss_ld_valid) begin
+        note_write(cyc + W_LOAD, {iss_thread, iss_ld_reg}, serial_of_cq[iss_cq]);
         slot = (cyc + W_LOAD + 2) % SLOTS;
         sched_valid[slot][2] = 1'b1;
         sched_reg[slot][23:16] = {iss_thread, iss_ld_reg};
@@ -214,6 +337,7 @@ module valu_seq_issue_tb;
       if (cmp_valid) begin
         done_cyc[cmp_tag] = cyc;
         done_status[cmp_tag] = cmp_status;
+        completions++;
       end
     end
 
@@ -269,7 +393,10 @@ module valu_seq_issue_tb;
   endfunction
 
   // stimulus changes at the falling edge only
+  int sent = 0;
+
   task automatic send(input logic [63:0] word);
+    sent = sent + ((word[OP_CLASS_BIT] == 1'b0) ? 1 : 0);
     op_valid = 1'b1;
     op_data = word;
     while (!op_ready) @(negedge clk);
@@ -288,16 +415,28 @@ module valu_seq_issue_tb;
     end
   endtask
 
+  logic [4:0] random_opcode [11] = '{OPC_ADD, OPC_SUB, OPC_MULL, OPC_MULH, OPC_MACL, OPC_MACH,
+                                      OPC_FADD, OPC_FMUL, OPC_RED, OPC_LOAD, OPC_STORE};
+
   initial begin
     idle(4);
     rst_n = 1'b1;
     idle(2);
 
-    // abort state: LOAD and STORE complete at once with status 1
+    // abort state: LOAD and STORE complete at once with status 1, and the
+    // restart waits for the memory side and for empty buffers
+    buffers_empty = 1'b0;
     send(op_word(OPC_LOAD, 6'd1, 6'd0, 6'd0, 8'd1));
     send(op_word(OPC_STORE, 6'd0, 6'd1, 6'd0, 8'd2));
     send(restart_word());
     idle(8);
+    check(abort_state, "restart before the buffers were empty");
+    mem_in_reset = 1'b1;
+    buffers_empty = 1'b1;
+    idle(8);
+    check(abort_state, "restart while the memory side is in reset");
+    mem_in_reset = 1'b0;
+    idle(4);
     check(done_status[1] == STATUS_ABORT && done_status[2] == STATUS_ABORT, "abort status");
     check(ld_cyc[1] < 0 && st_cyc[2] < 0, "aborted transfers issued");
     check(!abort_state, "restart left the abort state");
@@ -310,6 +449,31 @@ module valu_seq_issue_tb;
     idle(8);
     check(done_status[3] == STATUS_ILLEGAL && done_status[4] == STATUS_ILLEGAL, $sformatf("illegal status %0d %0d", done_status[3], done_status[4]));
     check(fires[3] == 0 && fires[4] == 0, "illegal operation fired");
+
+    // overlapping groups: a source range may meet the destination range at
+    // the same index only
+    send(config_word(EW_8, 2'd1));
+    send(op_word(OPC_ADD, 6'd1, 6'd0, 6'd4, 8'd100));
+    send(op_word(OPC_ADD, 6'd0, 6'd0, 6'd4, 8'd101));
+    send(op_word(OPC_FADD, 6'd0, 6'd63, 6'd4, 8'd102));
+    send(config_word(EW_8, 2'd2));
+    send(op_word(OPC_ADD, 6'd8, 6'd12, 6'd11, 8'd103));
+    send(op_word(OPC_MACL, 6'd8, 6'd12, 6'd16, 8'd104));
+    send(config_word(EW_8, 2'd3));
+    send(op_word(OPC_ADD, 6'd0, 6'd8, 6'd56, 8'd105));
+    send(op_word(OPC_ADD, 6'd0, 6'd8, 6'd57, 8'd106));
+    send(op_word(OPC_RED, 6'd0, 6'd1, 6'd2, 8'd107));
+    send(op_word(OPC_STORE, 6'd0, 6'd1, 6'd2, 8'd108));
+    send(config_word(EW_8, 2'd0));
+    idle(30);
+    check(done_status[100] == STATUS_ILLEGAL && fires[100] == 0, "va one above vd with G = 2");
+    check(done_status[101] == STATUS_DONE, "va equal to vd with G = 2");
+    check(done_status[102] == STATUS_ILLEGAL && fires[102] == 0, "va one below vd with G = 2");
+    check(done_status[103] == STATUS_ILLEGAL && fires[103] == 0, "vb overlap with G = 4");
+    check(done_status[104] == STATUS_DONE, "MAC with G = 4 and apart sources");
+    check(done_status[105] == STATUS_DONE, "vb at 64 - G with G = 8");
+    check(done_status[106] == STATUS_ILLEGAL && fires[106] == 0, "vb above 64 - G with G = 8");
+    check(done_status[107] == STATUS_DONE && done_status[108] == STATUS_DONE, "RED and STORE ignore G");
 
     // one ADD: issue in a + 2, completion in a + 5 + W
     send(op_word(OPC_ADD, 6'd0, 6'd1, 6'd2, 8'd10));
@@ -350,7 +514,8 @@ module valu_seq_issue_tb;
       check(done_cyc[20 + i] == last_fire[20 + i] + W_SHORT + 3, "MAC completion cycle");
     end
 
-    // a load to vd breaks the chain
+    // a load to vd breaks the chain: the LOAD meets the last MAC's write in
+    // X - 3 and waits a cycle for the bank, the next MAC reads the loaded vd
     send(config_word(EW_8, 2'd0));
     lines_ready = 1'b1;
     send(op_word(OPC_MACL, 6'd24, 6'd25, 6'd26, 8'd30));
@@ -361,9 +526,90 @@ module valu_seq_issue_tb;
     lines_ready = 1'b0;
     check(chained[31] == 1, "MAC after MAC chained");
     check(chained[33] == 0, "MAC after LOAD chained");
-    check(ld_cyc[32] > last_fire[31], "LOAD before its MAC");
-    check(first_fire[33] > ld_cyc[32] + W_LOAD, "MAC did not wait for the load");
+    check(ld_cyc[32] == last_fire[31] + W_SHORT - 2, $sformatf("LOAD after MAC at %0d", ld_cyc[32] - last_fire[31]));
+    check(first_fire[33] == ld_cyc[32] + 2, $sformatf("MAC after LOAD at %0d", first_fire[33] - ld_cyc[32]));
     check(done_status[33] == STATUS_DONE, "MAC after LOAD completion");
+
+    // dependent operations issue in X - 3, where X is the producer's write
+    send(op_word(OPC_ADD, 6'd0, 6'd1, 6'd2, 8'd90));
+    send(op_word(OPC_ADD, 6'd3, 6'd0, 6'd5, 8'd91));
+    send(config_word(EW_32, 2'd0));
+    send(op_word(OPC_ADD, 6'd8, 6'd9, 6'd10, 8'd92));
+    send(op_word(OPC_ADD, 6'd12, 6'd13, 6'd8, 8'd93));
+    send(config_word(EW_64, 2'd0));
+    send(op_word(OPC_ADD, 6'd8, 6'd9, 6'd10, 8'd94));
+    send(op_word(OPC_STORE, 6'd0, 6'd8, 6'd0, 8'd95));
+    send(config_word(EW_8, 2'd0));
+    send(op_word(OPC_ADD, 6'd16, 6'd17, 6'd18, 8'd96));
+    send(op_word(OPC_ADD, 6'd16, 6'd19, 6'd21, 8'd97));
+    send(op_word(OPC_FADD, 6'd24, 6'd25, 6'd26, 8'd98));
+    send(op_word(OPC_FMUL, 6'd28, 6'd24, 6'd29, 8'd99));
+    idle(50);
+    check(first_fire[91] == first_fire[90] + W_SHORT - 3, $sformatf("ADD after ADD at %0d", first_fire[91] - first_fire[90]));
+    check(first_fire[93] == first_fire[92] + W_ADD32 - 3, $sformatf("ADD after 32-bit ADD at %0d", first_fire[93] - first_fire[92]));
+    check(st_cyc[95] == first_fire[94] + W_ADD64 - 3, $sformatf("STORE after 64-bit ADD at %0d", st_cyc[95] - first_fire[94]));
+    check(first_fire[97] == first_fire[96] + W_SHORT - 3, $sformatf("ADD over ADD at %0d", first_fire[97] - first_fire[96]));
+    check(first_fire[99] == last_fire[98] + W_FP32 - 3, $sformatf("FMUL after FADD at %0d", first_fire[99] - last_fire[98]));
+
+    // LOAD: its reader issues two decisions later, a LOAD onto a write in
+    // flight waits one cycle past X - 3 for the bank
+    lines_ready = 1'b1;
+    send(op_word(OPC_LOAD, 6'd32, 6'd0, 6'd0, 8'd110));
+    send(op_word(OPC_ADD, 6'd33, 6'd32, 6'd34, 8'd111));
+    send(op_word(OPC_ADD, 6'd36, 6'd37, 6'd38, 8'd112));
+    send(op_word(OPC_LOAD, 6'd36, 6'd0, 6'd0, 8'd113));
+    send(op_word(OPC_LOAD, 6'd36, 6'd0, 6'd0, 8'd114));
+    idle(30);
+    lines_ready = 1'b0;
+    check(first_fire[111] == ld_cyc[110] + 2, $sformatf("ADD after LOAD at %0d", first_fire[111] - ld_cyc[110]));
+    check(ld_cyc[113] == first_fire[112] + W_SHORT - 2, $sformatf("LOAD after ADD at %0d", ld_cyc[113] - first_fire[112]));
+    check(ld_cyc[114] == ld_cyc[113] + 2, $sformatf("LOAD after LOAD at %0d", ld_cyc[114] - ld_cyc[113]));
+
+    // MACs with G = 4 never chain and wait for their destinations; G = 1
+    // chains run one a cycle
+    send(config_word(EW_8, 2'd2));
+    send(op_word(OPC_MACL, 6'd40, 6'd44, 6'd50, 8'd115));
+    send(op_word(OPC_MACL, 6'd40, 6'd44, 6'd50, 8'd116));
+    send(config_word(EW_8, 2'd0));
+    for (int i = 0; i < 4; i++) begin
+      send(op_word(OPC_MACH, 6'd52, 6'd53, 6'd54, 8'(117 + i)));
+    end
+    send(op_word(OPC_ADD, 6'd55, 6'd52, 6'd54, 8'd121));
+    idle(30);
+    check(chained[115] == 0 && chained[116] == 0, "MAC with G = 4 chained");
+    check(first_issue[116] == last_fire[115] + W_SHORT - 3, $sformatf("MAC with G = 4 after its twin at %0d", first_issue[116] - last_fire[115]));
+    for (int i = 1; i < 4; i++) begin
+      check(first_fire[117 + i] == first_fire[116 + i] + 1 && chained[117 + i] == 1,
+            $sformatf("MAC %0d of the G = 1 chain", i));
+    end
+    check(first_fire[121] == last_fire[120] + W_SHORT - 3, $sformatf("ADD after the MAC chain at %0d", first_fire[121] - last_fire[120]));
+
+    // a MAC with G = 4 does not chain even where the record matches vd
+    send(op_word(OPC_MACL, 6'd60, 6'd4, 6'd9, 8'd125));
+    send(config_word(EW_8, 2'd2));
+    send(op_word(OPC_MACL, 6'd60, 6'd4, 6'd9, 8'd126));
+    send(config_word(EW_8, 2'd0));
+    idle(30);
+    check(chained[126] == 0, "MAC with G = 4 chained onto a MAC with G = 1");
+    check(first_issue[126] == last_fire[125] + W_SHORT - 3, $sformatf("MAC with G = 4 after the MAC at %0d", first_issue[126] - last_fire[125]));
+
+    // FP32 and wide multiplies read their operands again for every pair
+    send(op_word(OPC_FADD, 6'd36, 6'd40, 6'd44, 8'd122));
+    idle(20);
+    send(config_word(EW_16, 2'd0));
+    send(op_word(OPC_MULL, 6'd48, 6'd49, 6'd50, 8'd123));
+    idle(20);
+    send(config_word(EW_32, 2'd0));
+    send(op_word(OPC_MULH, 6'd56, 6'd57, 6'd58, 8'd124));
+    send(config_word(EW_8, 2'd0));
+    idle(20);
+    check(fires[122] == 8 && first_fire[122] == first_issue[122] + 1 && last_fire[122] == first_fire[122] + 6,
+          $sformatf("FADD with both sources in one bank: %0d fires over %0d cycles", fires[122], last_fire[122] - first_issue[122]));
+    check(done_cyc[122] == last_fire[122] + W_FP32 + 3, "FADD completion");
+    check(fires[123] == 2 && last_fire[123] == first_fire[123],
+          $sformatf("MULL at s = 16: %0d fires over %0d cycles", fires[123], last_fire[123] - first_fire[123]));
+    check(fires[124] == 4 && last_fire[124] == first_fire[124] + 1,
+          $sformatf("MULH at s = 32: %0d fires over %0d cycles", fires[124], last_fire[124] - first_fire[124]));
 
     // an FP32 operation books both result paths, so a short ADD waits
     send(op_word(OPC_FADD, 6'd36, 6'd40, 6'd41, 8'd40));
@@ -424,6 +670,27 @@ module valu_seq_issue_tb;
     idle(30);
     check(done_cyc[71] > done_cyc[70], "completion out of order");
     check(done_status[71] == STATUS_DONE, "RED completion");
+
+    // random operations on a few registers of two threads, against the
+    // ordering checks of the lane model
+    lines_ready = 1'b1;
+    for (int i = 0; i < 600; i++) begin
+      logic [1:0] thread;
+      thread = 2'($urandom_range(0, 1));
+      if ($urandom_range(0, 9) == 0) begin
+        send(config_word(2'($urandom_range(0, 3)), 2'($urandom_range(0, 3)), thread));
+      end else begin
+        send(op_word(random_opcode[$urandom_range(0, 10)], 6'($urandom_range(0, 11)),
+                     6'($urandom_range(0, 11)), 6'($urandom_range(0, 11)), 8'(128 + i % 128), thread));
+      end
+    end
+    for (int i = 0; i < 400 && completions != sent; i++) begin
+      idle(1);
+    end
+    idle(20);
+    lines_ready = 1'b0;
+    check(completions == sent, $sformatf("%0d completions of %0d operations", completions, sent));
+    check(u_sequencer.busy == '0, "write counts left after the run");
 
     idle(10);
     if (errors == 0) begin

@@ -1,7 +1,8 @@
 `timescale 1ps/1ps
 
 // Dispatch on its own: throughput, skid buffer under a held output register,
-// configuration packets in stream order and the decode of a few operations.
+// configuration packets in stream order, the decode of a few operations and
+// the overlap rule for register groups.
 module valu_top_dispatch_tb;
   import valu_pkg::*;
 
@@ -22,6 +23,9 @@ module valu_top_dispatch_tb;
   logic [2:0]  d_aop;
   logic [5:0]  d_va, d_vb, d_vd, d_va_next, d_vb_next, d_vd_next;
   logic [7:0]  d_tag;
+  logic [63:0] d_va_hot, d_vd_hot;
+  logic [3:1]  d_overlap;
+  logic [255:0] d_rest_mask;
   logic [4:0]  d_wsel;
 
   valu_dispatch u_dut (
@@ -29,9 +33,9 @@ module valu_top_dispatch_tb;
     .op_valid(op_valid), .op_data(op_data), .op_ready(op_ready), .take(take),
     .d_valid(d_valid), .d_restart(d_restart), .d_thread(d_thread), .d_single(d_single),
     .d_multi(d_multi), .d_red(d_red), .d_load(d_load), .d_store(d_store),
-    .d_illegal(d_illegal), .d_mac(d_mac), .d_swap(d_swap), .d_arr_en(d_arr_en), .d_need(d_need), .d_aop(d_aop), .d_high(d_high), .d_ew(d_ew),
+    .d_illegal(d_illegal), .d_overlap(d_overlap), .d_mac(d_mac), .d_swap(d_swap), .d_arr_en(d_arr_en), .d_need(d_need), .d_aop(d_aop), .d_high(d_high), .d_ew(d_ew),
     .d_signed(d_signed), .d_sat(d_sat), .d_redkind(d_redkind), .d_va(d_va), .d_vb(d_vb),
-    .d_vd(d_vd), .d_va_next(d_va_next), .d_vb_next(d_vb_next), .d_vd_next(d_vd_next), .d_tag(d_tag), .d_group(d_group), .d_part_pairs(d_part_pairs),
+    .d_vd(d_vd), .d_va_next(d_va_next), .d_vb_next(d_vb_next), .d_vd_next(d_vd_next), .d_va_hot(d_va_hot), .d_vd_hot(d_vd_hot), .d_rest_mask(d_rest_mask), .d_tag(d_tag), .d_group(d_group), .d_part_pairs(d_part_pairs),
     .d_wsel(d_wsel)
   );
 
@@ -66,6 +70,19 @@ module valu_top_dispatch_tb;
     w[OP_OPCODE_LSB +: 5] = opcode;
     w[OP_VD_LSB +: 6] = 6'(tag);
     w[OP_TAG_LSB +: 8] = tag;
+    return w;
+  endfunction
+
+  function automatic logic [63:0] reg_word(input logic [4:0] opcode, input logic [5:0] vd,
+                                           input logic [5:0] va, input logic [5:0] vb,
+                                           input logic [1:0] thread);
+    logic [63:0] w;
+    w = '0;
+    w[OP_THREAD_LSB +: 2] = thread;
+    w[OP_OPCODE_LSB +: 5] = opcode;
+    w[OP_VD_LSB +: 6] = vd;
+    w[OP_VA_LSB +: 6] = va;
+    w[OP_VB_LSB +: 6] = vb;
     return w;
   endfunction
 
@@ -143,6 +160,24 @@ module valu_top_dispatch_tb;
           "FMUL decode");
     send(op_word(5'h07, 8'd35, 2'd1));
     check(d_valid && d_illegal, "unused opcode is illegal");
+
+    // overlapping groups, flagged for each group size
+    send(config_word(2'd3, EW_8, 1'b0, 2'd1));
+    send(reg_word(OPC_ADD, 6'd1, 6'd0, 6'd4, 2'd3));
+    check(d_valid && d_overlap[d_group] && !d_illegal, "ADD v1, v0, v4 with G = 2");
+    send(reg_word(OPC_ADD, 6'd0, 6'd0, 6'd4, 2'd3));
+    check(d_valid && !d_overlap[d_group] && d_single, "ADD v0, v0, v4 with G = 2");
+    send(reg_word(OPC_MACL, 6'd0, 6'd2, 6'd63, 2'd3));
+    check(d_valid && d_overlap[d_group], "vb one below vd with G = 2");
+    send(config_word(2'd3, EW_8, 1'b0, 2'd3));
+    send(reg_word(OPC_FMUL, 6'd0, 6'd8, 6'd57, 2'd3));
+    check(d_valid && d_overlap[d_group], "vb above 64 - G with G = 8");
+    send(reg_word(OPC_FMUL, 6'd0, 6'd8, 6'd56, 2'd3));
+    check(d_valid && d_overlap == 3'd0 && d_multi, "vb at 64 - G with G = 8");
+    send(reg_word(OPC_RED, 6'd0, 6'd1, 6'd0, 2'd3));
+    check(d_valid && d_overlap == 3'd0 && d_red, "RED ignores G");
+    send(reg_word(OPC_LOAD, 6'd5, 6'd6, 6'd7, 2'd3));
+    check(d_valid && d_overlap == 3'd0 && d_load, "LOAD ignores G");
 
     // a restart packet goes down in order, a configuration packet does not
     // (the illegal operation still in the output register is taken first)

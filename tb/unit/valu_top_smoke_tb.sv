@@ -1,11 +1,12 @@
 `timescale 1ps/1ps
 
 // Short directed run through the whole unit: two LOADs, an ADD, a STORE and
-// a RED on thread 0, with the data checked at st_* and red_*, completion
-// cycles, six REDs against the reduction credit, a chain of G = 2 MACs at one
-// a cycle, then a reset of the memory side, an aborted LOAD, a restart and one
-// more LOAD and STORE, and the same after a reset of the core side.
-// st_ready and red_ready are throttled throughout.
+// a RED on thread 0, with the data checked at st_* and red_*, two dependent
+// ADDs that meet in the write-back bypass, completion cycles, six REDs
+// against the reduction credit, a chain of G = 2 MACs at one a cycle, then a
+// reset of the memory side, an aborted LOAD, a restart and one more LOAD and
+// STORE, and the same after a reset of the core side. st_ready and red_ready
+// are throttled throughout.
 module valu_top_smoke_tb;
   import valu_pkg::*;
 
@@ -80,6 +81,7 @@ module valu_top_smoke_tb;
   // load lines and the expected results
   logic [511:0] line [4];
   logic [511:0] sum_line [2];
+  logic [511:0] twice_line [2];
   logic [63:0]  sum_total;
   logic [63:0]  v2_total;
   logic [511:0] mac_line [12];
@@ -96,6 +98,7 @@ module valu_top_smoke_tb;
     for (int h = 0; h < 2; h++) begin
       for (int i = 0; i < 64; i++) begin
         sum_line[h][8*i +: 8] = line[h][8*i +: 8] + line[h+2][8*i +: 8];
+        twice_line[h][8*i +: 8] = sum_line[h][8*i +: 8] + line[h+2][8*i +: 8];
         sum_total = sum_total + 64'(sum_line[h][8*i +: 8]);
         v2_total = v2_total + 64'(line[h+2][8*i +: 8]);
       end
@@ -152,9 +155,12 @@ module valu_top_smoke_tb;
   // observed outputs
   int           completions = 0;
   logic [7:0]   cmp_tags [40];
+  logic [7:0]   expected_tag [38] = '{1, 2, 3, 4, 5, 11, 12, 13, 20, 21, 22, 60, 61, 62, 63, 64, 65,
+                                      30, 31, 32, 33, 34, 35, 40, 41, 42, 43, 44, 45, 46, 47,
+                                      48, 49, 6, 7, 8, 9, 10};
   logic [3:0]   cmp_statuses [40];
   int           stores = 0;
-  logic [511:0] st_lines [10];
+  logic [511:0] st_lines [12];
   int           reds = 0;
   logic [63:0]  red_values [8];
   logic [7:0]   red_tags [8];
@@ -191,13 +197,34 @@ module valu_top_smoke_tb;
     end
   end
 
+  // handshakes fall with their reset port, before any clock edge
+  always @(negedge core_rst_n) begin
+    #1;
+    if (op_ready | cmp_valid | red_valid) begin
+      $error("core handshake high after core_rst_n fell");
+      errors++;
+    end
+  end
+
+  always @(negedge mem_rst_n) begin
+    #1;
+    if (ld_ready | st_valid) begin
+      $error("memory handshake high after mem_rst_n fell");
+      errors++;
+    end
+  end
+
+  // a core reset reaches the memory side within three mem_clk cycles
+  int core_reset_edges = 0;
+
   always @(posedge mem_clk) begin
-    if ((!mem_rst_n | !core_rst_n) & (ld_ready | st_valid)) begin
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    if ((!mem_rst_n | (core_reset_edges > 3)) & (ld_ready | st_valid)) begin
       $error("memory handshake in reset");
       errors++;
     end
     if (st_valid & st_ready) begin
-      if (stores < 10) begin
+      if (stores < 12) begin
         st_lines[stores] = st_data;
       end
       stores++;
@@ -229,6 +256,17 @@ module valu_top_smoke_tb;
     join
 
     repeat (80) @(negedge core_clk);
+
+    // A dependent ADD issues three cycles before its source is written and
+    // reads it through the bypass, so it completes W - 3 cycles after it.
+    send(op_word(OPC_ADD, 6'd12, 6'd1, 6'd2, 8'd11));
+    send(op_word(OPC_ADD, 6'd13, 6'd12, 6'd2, 8'd12));
+    send(op_word(OPC_STORE, 6'd0, 6'd13, 6'd0, 8'd13));
+    repeat (30) @(negedge core_clk);
+    if (done_cycle[12] - done_cycle[11] != W_SHORT - 3) begin
+      $error("dependent ADD completed %0d cycles after its source", done_cycle[12] - done_cycle[11]);
+      errors++;
+    end
 
     // completion cycle a + 5 + W + (n - 1) with free registers and nothing in flight
     send(op_word(OPC_MACL, 6'd3, 6'd1, 6'd2, 8'd20));
@@ -284,8 +322,8 @@ module valu_top_smoke_tb;
       end
     end
     for (int h = 0; h < 4; h++) begin
-      if (stores >= 4 + h && st_lines[2 + h] !== mac_result[h]) begin
-        $error("MAC result line %0d: %h, expected %h", h, st_lines[2 + h], mac_result[h]);
+      if (stores >= 6 + h && st_lines[4 + h] !== mac_result[h]) begin
+        $error("MAC result line %0d: %h, expected %h", h, st_lines[4 + h], mac_result[h]);
         errors++;
       end
     end
@@ -334,39 +372,26 @@ module valu_top_smoke_tb;
     join
     repeat (40) @(negedge core_clk);
 
-    if (completions != 35) begin
-      $error("%0d completions, expected 35", completions);
+    if (completions != 38) begin
+      $error("%0d completions, expected 38", completions);
       errors++;
     end
-    for (int i = 0; i < 35 && i < completions; i++) begin
-      logic [7:0] tag;
-      if (i < 5) begin
-        tag = 8'(i + 1);
-      end else if (i < 8) begin
-        tag = 8'(i + 15);
-      end else if (i < 14) begin
-        tag = 8'(i + 52);
-      end else if (i < 20) begin
-        tag = 8'(i + 16);
-      end else if (i < 30) begin
-        tag = 8'(i + 20);
-      end else begin
-        tag = 8'(i - 24);
-      end
-      if (cmp_tags[i] != tag || cmp_statuses[i] != ((tag == 8'd6) ? STATUS_ABORT : STATUS_DONE)) begin
+    for (int i = 0; i < 38 && i < completions; i++) begin
+      if (cmp_tags[i] != expected_tag[i]
+          || cmp_statuses[i] != ((expected_tag[i] == 8'd6) ? STATUS_ABORT : STATUS_DONE)) begin
         $error("completion %0d: tag %0d status %0d", i, cmp_tags[i], cmp_statuses[i]);
         errors++;
       end
     end
-    if (stores != 10) begin
-      $error("%0d store lines, expected 10", stores);
+    if (stores != 12) begin
+      $error("%0d store lines, expected 12", stores);
       errors++;
     end
-    if (stores == 10 && (st_lines[8] !== line[0] || st_lines[9] !== line[1])) begin
+    if (stores == 12 && (st_lines[10] !== line[0] || st_lines[11] !== line[1])) begin
       $error("store lines after the core reset");
       errors++;
     end
-    if (stores == 8 && (st_lines[6] !== line[3] || st_lines[7] !== line[2])) begin
+    if (stores >= 10 && (st_lines[8] !== line[3] || st_lines[9] !== line[2])) begin
       $error("store lines after the memory reset");
       errors++;
     end
@@ -375,6 +400,16 @@ module valu_top_smoke_tb;
         $error("store line %0d: %h, expected %h", h, st_lines[h], sum_line[h]);
         errors++;
       end
+      if (stores >= 4 && st_lines[2 + h] !== twice_line[h]) begin
+        $error("dependent ADD line %0d: %h, expected %h", h, st_lines[2 + h], twice_line[h]);
+        errors++;
+      end
+    end
+    // the layout and constraints name the lanes u_lane_0 to u_lane_3
+    if ({u_dut.u_lane_0.core_rst_n, u_dut.u_lane_1.core_rst_n,
+         u_dut.u_lane_2.core_rst_n, u_dut.u_lane_3.core_rst_n} !== 4'b1111) begin
+      $error("lane instances out of reset");
+      errors++;
     end
     if (reds != 7) begin
       $error("%0d reduction results, expected 7", reds);
