@@ -44,10 +44,12 @@ left off the scan chains. Every other register that needs a reset has a
 synchronous one, taken from the synchronizer output, because no ASAP7 scan
 flop has an asynchronous reset. Datapath registers have no reset.
 
-The reset synchronizer's output also gates ``op_ready``, ``cmp_valid`` and
-``red_valid`` (core) and ``ld_ready`` and ``st_valid`` (memory) after their
+A second reset synchronizer in each domain gates ``op_ready``, ``cmp_valid``
+and ``red_valid`` (core) and ``ld_ready`` and ``st_valid`` (memory) after their
 registers, so these outputs fall as soon as the reset port falls. This is the
-one place where an output passes a gate after its register. The core reset
+one place where an output passes a gate after its register. The gate has its
+own synchronizer because the main one drives every synchronous reset of its
+domain through a deep buffer tree. The core reset
 passes one more register in the spine before it reaches the lanes.
 
 A reset of one domain reaches the other as data, never as a reset. The
@@ -307,3 +309,91 @@ every chain inverts. Each lane has eight chains. The top joins them into 16
 ``core_clk`` chains with its own ``core_clk`` flops, and keeps two chains of
 ``mem_clk`` flops. A lockup latch sits where a chain leaves a lane or changes
 clock. No chain ends on a synchronizer's first stage.
+
+Size
+----
+
+``LANE_ARRAYS`` was set at the first synthesis of both levels (run r01 in
+``runs/``). With two arrays a lane synthesized to about 60,000 cells and the
+top to about 29,500, so the unit is about 270,000 cells before layout, and
+the clock trees, repair buffers, taps and tie cells of layout bring it to
+about 315,000 placed instances. Every level stays well under the 110,000
+cells that one sign-off run can take. One array a lane would give about
+42,000 cells a lane and 200,000 for the unit, far from the target, so
+``LANE_ARRAYS`` is 2.
+
+Floorplan
+---------
+
+The lane is a rectangle cut into four vertical bit slices of equal width. Each
+slice starts with a column of its four register-file macros (banks 0 to 3 from
+the bottom, 4 x 28 um = 112 um), flush with the slice's west side and mirrored
+so that the macro pins face east into the slice's datapath. East of the column
+lie the slice's operand slots, write-back and its four cells of each array.
+The 256-bit read and write buses therefore stay inside their slice, and only
+carries, the FP32 significand and wide-multiply operands cross slices. Along
+the north edge runs an interface band of 12 um that holds the boundary
+registers, and every lane signal pin sits on that edge on M5, each slice's
+quarter of ``ldw_data`` and ``std_data`` above the slice and the control
+ports in the middle.
+
+The lane's size follows from its cell area. At 66% utilization of the area
+that the macro columns and their 2 um halos leave free, 11,700 um2 of cells
+(run r01) need 17,700 um2, and the columns take another 4,200 um2, so the lane
+is 140.0 x 133.9 um (a column of 112 um, the 12 um band and rows above and
+below). That agrees with the plan's estimate of 140 x 135 um.
+
+The top places the lanes two by two about a horizontal spine. ``u_lane_0``
+(south-west) and ``u_lane_1`` (south-east) are placed R0, and ``u_lane_2``
+(north-west) and ``u_lane_3`` (north-east) MX, so every lane's pin edge faces
+the spine. The plain channel between west and east lanes is under 8 um. The
+spine is 74.5 um tall: it holds the top's own 7,800 um2 of cells and the
+sixteen buffer macros, which stand at its east end in two rows, the load
+buffer on the north side and the store buffer on the south, each row as four
+back-to-back pairs with their pin edges facing a channel. Dispatch, sequencer
+and completion sit at the spine's west end next to their pins, and the
+reduction tree in the middle between the four lanes' reduction pins. The die is
+280.8 x 342.4 um (run r01).
+
+The core ports enter on the west edge. The L2 ports (1,028 bits) take the
+spine's 74.5 um of the east edge on M4 and M6. On every second track M4 gives
+776 places and M6 gives 582, which is enough.
+
+Timing budgets
+--------------
+
+Every lane port is registered next to its pin. The lane's constraints give
+each port 60% of the core period outside the lane (444 ps), so the lane keeps
+296 ps for the wire between pin and register, the register's setup and clock
+to output, and its share of skew. The top keeps the 444 ps for its spine
+register, the spine wire to the lane pin (at most about 150 um, so about 80
+ps with repeaters) and the uncertainty of 22 ps. The top's tree is balanced to
+the lanes' clock-pin latency as their timing views give it. Flat timing of the
+whole unit checks the split.
+
+The unit's ports follow the requirements: the operation input has 330 ps
+outside, ``op_ready`` and the completion and reduction ports 370 ps, and the
+load and store ports 500 ps of the memory clock each way. All count from the
+mean clock arrival at the port registers.
+
+Placed timing at SS, 0.63 V and 100 C must come within about 5% of the period
+(37 ps on ``core_clk``, 50 ps on ``mem_clk``) with scan flops, clock gates,
+5% OCV derates and the uncertainty in place before routing is attempted.
+
+Power, Vt and layers
+--------------------
+
+The static drop limit of 3% per rail is split as 1.0% inside the lane, fed
+from its M6 pins, and 2.0% at the top, fed from M9 feed points. The register
+file macros take 1.5 mW each (96 mW for the 64 in the lanes) and the buffer
+macros 1.0 mW each (16 mW). LVT is the main flavour. SLVT is allowed where
+timing needs it and capped at 28% of instances at each level by the technology
+set-up. The lane routes on M1 to M6 with its supply pins on M6. The top routes
+signals up to M7 and uses M8 and M9 for power only.
+
+Reference
+---------
+
+The additive-multiply cell, its interconnect and the fusion of cells into
+wider integer and FP32 operations follow "Design of A Reconfigurable
+Floating-Point Unit", section 2.

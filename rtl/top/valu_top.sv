@@ -66,6 +66,26 @@ module valu_top
     .rst_n_out(mem_reset_n)
   );
 
+  // The handshake gates get synchronizers of their own. The main ones drive
+  // every synchronous reset of their domain through a deep buffer tree, which
+  // is too slow to sit in front of an output port.
+  logic core_gate_n;
+  logic mem_gate_n;
+
+  valu_reset_sync u_core_gate_sync (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(core_gate_n)
+  );
+
+  valu_reset_sync u_mem_gate_sync (
+    .clk(mem_clk),
+    .rst_n_in(mem_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(mem_gate_n)
+  );
+
   valu_sync #(.STAGES(2), .WIDTH(1)) u_mem_in_reset_sync (
     .clk(core_clk),
     .d(~mem_reset_n),
@@ -95,11 +115,11 @@ module valu_top
   logic ld_ready_q;
   logic st_valid_q;
 
-  assign op_ready = op_ready_q & core_reset_n;
-  assign cmp_valid = cmp_valid_q & core_reset_n;
-  assign red_valid = red_valid_q & core_reset_n;
-  assign ld_ready = ld_ready_q & mem_reset_n;
-  assign st_valid = st_valid_q & mem_reset_n;
+  assign op_ready = op_ready_q & core_gate_n;
+  assign cmp_valid = cmp_valid_q & core_gate_n;
+  assign red_valid = red_valid_q & core_gate_n;
+  assign ld_ready = ld_ready_q & mem_gate_n;
+  assign st_valid = st_valid_q & mem_gate_n;
 
   // dispatch
   logic       take;
