@@ -1,0 +1,175 @@
+# Lane die, register-file columns, interface band and spine-edge pins
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $tech(site)]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set row_h [expr {[$site getHeight] / double($dbu)}]
+
+# cell area of the scan netlist
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $tech(macro)} {
+    lappend macros $inst
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set macro_w [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
+set macro_h [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
+set rows_per_column [expr {[llength $macros] / $settings(slices)}]
+set macro_pitch [expr {ceil($macro_h / 0.048 - 1e-9) * 0.048}]
+set column_h [expr {($rows_per_column - 1) * $macro_pitch + $macro_h}]
+
+# Every column loses its own width and a halo on each side but the die edge.
+set halo $settings(macro_halo)
+set keepout_area [expr {$settings(slices) * ($macro_w + 2 * $halo) * ($column_h + $halo) - $halo * ($column_h + $halo)}]
+set die_area [expr {$cell_area / $settings(utilization) + $keepout_area}]
+
+# Width rounds to four slices of whole M5 pitches and sites (0.432 um).
+set grid [expr {4 * 0.108 * $settings(slices)}]
+set height [expr {sqrt($die_area * $settings(aspect))}]
+set height [expr {max($height, $settings(min_height), $column_h + $halo + $settings(band))}]
+set height [expr {ceil($height / (2 * $row_h)) * 2 * $row_h}]
+set width [expr {round($die_area / $height / $grid) * $grid}]
+set slice_w [expr {$width / $settings(slices)}]
+puts [format "lane: cell area %.1f um2, keep-out %.1f um2, die %.3f x %.3f um" $cell_area $keepout_area $width $height]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $tech(site)
+make_tracks
+
+# register-file columns
+# Each macro starts on a whole M4 pitch (0.048 um), so its pins meet the
+# tracks. That leaves 0.032 um between macros.
+foreach inst $macros {
+  if {![regexp {bank\D*(\d+)\D+slice\D*(\d+)} [$inst getName] -> bank slice]} {
+    error "lane floorplan: no bank and slice in [$inst getName]"
+  }
+  set y [expr {$bank * $macro_pitch}]
+  place_macro -macro_name [$inst getName] \
+    -location [list [expr {$slice * $slice_w}] $y] \
+    -orientation $settings(macro_orient) -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Boundary registers stay in the band under the pin edge. A register counts
+# when it is one buffer or inverter or none away from a port.
+proc lane_port_near {net depth} {
+  foreach bterm [$net getBTerms] {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|INV)x} [$master getName]]} {
+      foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && $other_net ne $net && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+          if {[lane_port_near $other_net [expr {$depth - 1}]]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set band_region [odb::dbRegion_create $block band]
+odb::dbBox_create $band_region 0 [expr {round(($height - $settings(band)) * $dbu)}] \
+  [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]
+set boundary 0
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [lane_port_near $net 1]} {
+      $band_region addInst $inst
+      incr boundary
+      break
+    }
+  }
+}
+puts "lane: $boundary boundary registers in the band"
+
+# Signal pins on the spine edge. Each slice has a quarter of the load and
+# store data above it, and the control ports sit in the middle of the edge.
+set control {}
+for {set s 0} {$s < $settings(slices)} {incr s} {
+  set data_$s {}
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[regexp {^(ldw|std)_data\[(\d+)\]$} $name -> bus bit]} {
+    set s [expr {$bit / (128 / $settings(slices))}]
+    lappend data_$s [list $bit $bus $name]
+  } else {
+    lappend control $name
+  }
+}
+
+# control port order
+proc lane_port_order {name} {
+  set order {ldw_ iss_ core_ scan_en wbk_ rdp_ std_ scan_}
+  set rank 0
+  foreach prefix $order {
+    if {[string match $prefix* $name]} {
+      break
+    }
+    incr rank
+  }
+  set bit 0
+  regexp {\[(\d+)\]} $name -> bit
+  return [format "%02d %04d %s" $rank $bit $name]
+}
+
+set keyed {}
+foreach name $control {
+  lappend keyed [list [lane_port_order $name] $name]
+}
+set control {}
+foreach pair [lsort -index 0 $keyed] {
+  lappend control [lindex $pair 1]
+}
+
+# Control pins take every second M5 track (0.048 um), data pins spread
+# over their slice. place_pin moves each onto the nearest free track.
+set control_w [expr {ceil([llength $control] * 2 * 0.048)}]
+set control_x0 [expr {$width / 2 - $control_w / 2}]
+
+proc lane_spread {names x0 x1 y layer} {
+  set step [expr {($x1 - $x0) / [llength $names]}]
+  set x [expr {$x0 + $step / 2}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
+}
+
+for {set s 0} {$s < $settings(slices)} {incr s} {
+  set names {}
+  foreach item [lsort -integer -index 0 [set data_$s]] {
+    lappend names [lindex $item 2]
+  }
+  set x0 [expr {$s * $slice_w + 1.0}]
+  set x1 [expr {($s + 1) * $slice_w - 1.0}]
+  if {$s == $settings(slices) / 2 - 1} {
+    set x1 [expr {$control_x0 - 0.5}]
+  }
+  if {$s == $settings(slices) / 2} {
+    set x0 [expr {$control_x0 + $control_w + 0.5}]
+  }
+  lane_spread $names $x0 $x1 $height $settings(pin_layer)
+}
+lane_spread $control $control_x0 [expr {$control_x0 + $control_w}] $height $settings(pin_layer)

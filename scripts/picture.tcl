@@ -1,0 +1,24 @@
+# Layout picture of a placed level (openroad with QT_QPA_PLATFORM=offscreen)
+set level $env(LEVEL)
+set build $env(BUILD)
+set lane_dir [file join [file dirname $build] valu_lane]
+source $env(TECH)/tech.tcl
+set stage [expr {[info exists env(STAGE)] ? $env(STAGE) : "4_place"}]
+
+read_lef $tech(tech_lef)
+foreach lef $tech(cell_lefs) {
+  read_lef $lef
+}
+if {[lsearch $tech(cell_lefs) $tech(macro_lef)] < 0} {
+  read_lef $tech(macro_lef)
+}
+if {$level eq "valu_top"} {
+  read_lef $lane_dir/valu_lane.lef
+}
+read_def $build/$stage.def
+
+# supply straps hidden
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $build/$stage.png
