@@ -46,10 +46,11 @@ at the start. The die is 284.256 x 344.520 um, with a 74.52 um spine and a
 
 The first lane placement missed by 18.6 ps, on an array stage 2 path from the
 chain flag through the accumulator add (``cell_chain_q`` to
-``gen_cell[8].u_cell.result[9]``), which spent 160 ps on a buffer chain for
-the chain flag's fan-out of 256. Timing-driven placement with the worst 20% of
-nets weighted brought the mean of three seeds from about -22 ps to -8 ps, and
-the later RTL (operand and start registers split per array) to +13.7 ps.
+``gen_cell[8].u_cell.result[9]``), which spent 162 ps in three buffers that
+spread the chain flag over the array's cells. Timing-driven placement with the
+worst 20% of nets weighted brought the mean of three seeds from about -22 ps
+to -8 ps, and the placement of the RTL as committed at the end of this run
+gave +13.7 ps.
 
 .. list-table::
    :header-rows: 1
