@@ -1,0 +1,28 @@
+# Tool names and their options, for the Makefile
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_THREADS := 6
+SYNTH_RUN = LEVEL=$(LEVEL) BUILD=$(BUILD) TECH=$(TECH) THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+
+# place and route; laypnr takes OpenROAD's command line
+PNR := laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+PNR_DEF_HOOK := tools/hooks/write_def.tcl
+PNR_SDC_HOOK := tools/hooks/check_sdc.tcl
+PNR_VERSION = $(shell $(PNR) -version)
+
+# simulation
+SIM := poppy
+SIM_SEED ?= 1
+SIM_RUN = $(SIM) sim --threads $(THREADS) --seed $(SIM_SEED)
+SIM_VERSION = $(shell $(SIM) --version)
+
+# equivalence
+EQUIV := eqcheck
+EQUIV_RUN = $(EQUIV) --config
+EQUIV_VERSION = $(shell $(EQUIV) --version)
+
+TOOL_VERSIONS = $(SYNTH_VERSION) | $(PNR_VERSION) | $(SIM_VERSION) | $(EQUIV_VERSION)
