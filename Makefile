@@ -1,0 +1,158 @@
+# Grosbeak-VALU build flow
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+LEVEL ?= valu_top
+LEVELS := valu_lane valu_top
+THREADS ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_SDC ?= /opt/signoff/sdc.tcl
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+TECH := build/tech
+BUILD := build/$(LEVEL)
+LOGS := $(BUILD)/logs
+export LEVEL BUILD TECH THREADS
+
+# Sources of each level. The top reads the lane as a black box, timed by the
+# lane's slow view once the placed lane has one.
+RTL_valu_lane = rtl/valu_pkg.sv $(sort $(wildcard rtl/lane/*.sv)) rtl/common/valu_clock_gate.sv
+RTL_valu_top = rtl/valu_pkg.sv $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+BLACKBOX_valu_lane =
+BLACKBOX_valu_top = valu_lane
+BLACKBOX_RTL_valu_lane =
+BLACKBOX_RTL_valu_top = rtl/lane/valu_lane.sv
+BLACKBOX_LIB_valu_lane =
+BLACKBOX_LIB_valu_top = $(wildcard build/valu_lane/valu_lane_slow.lib)
+RTL := $(RTL_$(LEVEL))
+BLACKBOX := $(BLACKBOX_$(LEVEL))
+BLACKBOX_RTL := $(BLACKBOX_RTL_$(LEVEL))
+BLACKBOX_LIB := $(BLACKBOX_LIB_$(LEVEL))
+SDC := constraints/$(LEVEL).sdc
+
+TECH_FILES := $(TECH)/tech.tcl $(TECH)/rc.tcl
+LAYOUT_STAGES := floorplan pdn place cts grt route finish abstract
+FLOW_COMMON = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl))) \
+  $(wildcard flow/settings/$(LEVEL).tcl)
+stage_scripts = flow/$(1).tcl $(wildcard flow/$(LEVEL)/$(1).tcl) $(FLOW_COMMON)
+LANE_LEF := build/valu_lane/valu_lane.lef
+
+# A stage runs again only when the content of its inputs or settings changes,
+# never because of file dates. Its stamp holds the sha256 of both, and
+# FORCE=STAGE (tech, synth, floorplan ..) runs that one stage regardless.
+# $(call staged,LABEL,STAMP,INPUT FILES,SETTINGS,OUTPUT FILES,LOG,COMMAND)
+define staged
+@mkdir -p $(dir $(2)) $(dir $(6))
+@sum=$$( { sha256sum $(3) && echo '$(4)'; } | sha256sum | cut -c1-64 ) || exit 1; \
+if [ "$(FORCE)" != "$(firstword $(1))" ] && [ -f $(2) ] && [ "$$(cat $(2))" = "$$sum" ] && ls $(5) >/dev/null 2>&1; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  rm -f $(2) $(5); \
+  echo "$(1): running, log $(6)"; \
+  ( $(7) ) > $(6) 2>&1 || { tail -n 20 $(6); echo "$(1): failed, see $(6)"; exit 1; }; \
+  echo $$sum > $(2); \
+fi
+endef
+
+.PHONY: all lane top tech synth floorplan pdn place cts grt route finish abstract sim sim-lane versions
+
+all:
+	$(MAKE) lane
+	$(MAKE) top
+
+lane:
+	$(MAKE) place LEVEL=valu_lane
+
+top:
+	$(MAKE) place LEVEL=valu_top
+
+# technology set-up
+TECH_INPUTS = scripts/techsetup.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+  $(wildcard $(PLATFORM_DIR)/lef/asap7*.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+TECH_SETTINGS = $(PLATFORM_DIR) $(shell ls -l $(PLATFORM_DIR)/lib/NLDM | awk '{print $$5, $$9}')
+
+tech:
+	$(call staged,tech,$(TECH)/.tech.sha,$(TECH_INPUTS),$(TECH_SETTINGS),$(TECH_FILES),$(TECH)/techsetup.log,\
+	  tclsh scripts/techsetup.tcl $(PLATFORM_DIR) $(TECH))
+
+# synthesis
+SYNTH_INPUTS = $(SYNTH_SCRIPT) tools/tools.mk $(TECH_FILES) $(RTL) $(BLACKBOX_RTL) $(BLACKBOX_LIB) $(SDC) $(SIGNOFF_SDC)
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_THREADS) $(BLACKBOX)
+SYNTH_OUTPUTS = $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc $(BUILD)/1_synth.rpt
+
+synth: tech
+	$(call staged,synth $(LEVEL),$(BUILD)/.synth.sha,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),$(SYNTH_OUTPUTS),$(LOGS)/synth.log,\
+	  RTL="$(RTL)" BLACKBOX="$(BLACKBOX)" BLACKBOX_RTL="$(BLACKBOX_RTL)" BLACKBOX_LIB="$(BLACKBOX_LIB)" SDC=$(SDC) SIGNOFF_SDC=$(SIGNOFF_SDC) $(SYNTH_RUN))
+
+# Layout stages: each reads the one before and writes its database and a DEF
+# copy. Where a stage script writes no DEF, the hook writes it from the database.
+# $(call layout_stage,STAGE,FILE STEM,INPUT FILE,EXTRA INPUTS)
+define layout_stage
+	$(call staged,$(1) $(LEVEL),$(BUILD)/.$(1).sha,$(call stage_scripts,$(1)) $(TECH_FILES) $(3) $(4),$(PNR_VERSION) $(THREADS),\
+	  $(BUILD)/$(2).odb $(BUILD)/$(2).def,$(LOGS)/$(1).log,\
+	  $(PNR_RUN) flow/$(1).tcl && \
+	  { [ -f $(BUILD)/$(2).def ] || STAGE_ODB=$(BUILD)/$(2).odb STAGE_DEF=$(BUILD)/$(2).def $(PNR_RUN) $(PNR_DEF_HOOK); })
+endef
+
+TOP_FLOORPLAN_INPUTS_valu_lane =
+TOP_FLOORPLAN_INPUTS_valu_top = $(LANE_LEF) $(wildcard build/valu_lane/valu_lane_*.lib)
+FLOORPLAN_NEEDS_valu_lane =
+FLOORPLAN_NEEDS_valu_top = abstract-lane
+
+floorplan: synth $(FLOORPLAN_NEEDS_$(LEVEL))
+	$(call layout_stage,floorplan,2_floorplan,$(BUILD)/1_synth.v $(BUILD)/1_synth.sdc,$(TOP_FLOORPLAN_INPUTS_$(LEVEL)))
+
+pdn: floorplan
+	$(call layout_stage,pdn,3_pdn,$(BUILD)/2_floorplan.odb)
+
+place: pdn
+	$(call layout_stage,place,4_place,$(BUILD)/3_pdn.odb)
+
+cts: place
+	$(call layout_stage,cts,5_cts,$(BUILD)/4_place.odb)
+
+grt: cts
+	$(call layout_stage,grt,6_1_grt,$(BUILD)/5_cts.odb)
+
+route: grt
+	$(call layout_stage,route,6_2_route,$(BUILD)/6_1_grt.odb)
+
+finish: route
+	$(call layout_stage,finish,6_final,$(BUILD)/6_2_route.odb)
+
+# the lane's abstract and timing view, written from the placed lane, for the top
+.PHONY: abstract-lane
+abstract-lane:
+	$(MAKE) abstract LEVEL=valu_lane
+
+abstract: place
+	$(call staged,abstract $(LEVEL),$(BUILD)/.abstract.sha,$(call stage_scripts,abstract) $(BUILD)/4_place.odb,$(PNR_VERSION),\
+	  $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib,$(LOGS)/abstract.log,$(PNR_RUN) flow/abstract.tcl)
+
+# Each SDC of the level read with its synthesized netlist; logs/check_sdc.MODE.log
+.PHONY: check-sdc
+check-sdc: synth
+	@for mode in flow func shift; do \
+	  sdc=constraints/$(LEVEL).$$mode.sdc; \
+	  [ $$mode = flow ] && sdc=$(SDC); \
+	  CHECK_SDC=$$sdc $(PNR_RUN) $(PNR_SDC_HOOK) > $(LOGS)/check_sdc.$$mode.log 2>&1 || exit 1; \
+	  echo "$$mode: $$(sed -n '/^check_setup:/,/^check_setup done/p' $(LOGS)/check_sdc.$$mode.log | grep -c -v '^check_setup') lines from check_setup, log $(LOGS)/check_sdc.$$mode.log"; \
+	done
+
+# simulation; BENCH names a file list and its top, SIM_ARGS adds plusargs
+BENCH ?= tb/valu_top_tb
+SIM_ARGS ?=
+
+sim:
+	$(SIM_RUN) -f $(BENCH).f --top $(notdir $(BENCH)) $(SIM_ARGS)
+
+sim-lane:
+	$(MAKE) sim BENCH=tb/valu_lane_tb
+
+versions:
+	@echo "$(TOOL_VERSIONS)"
