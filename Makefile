@@ -156,3 +156,36 @@ sim-lane:
 
 versions:
 	@echo "$(TOOL_VERSIONS)"
+
+# Checks of the flow's own results. check-flow holds every stage report to
+# zero negative slack unless signoff/pending lists the miss.
+STAGE ?= place
+STAGE_REPORT_place = 4_place.rpt
+.PHONY: check-flow check-floorplan
+check-flow:
+	python3 scripts/check_flow.py $(LEVEL) signoff/pending $(BUILD)/$(STAGE_REPORT_$(STAGE))
+
+check-floorplan:
+	LEVEL=$(LEVEL) DESIGN=$(BUILD)/4_place.def TECH=$(TECH) $(PNR_RUN) scripts/check_floorplan.tcl
+
+# Landing check: function at both levels, the flow at full size, the early
+# constraint check on each placed level and the floorplan check.
+SIGNOFF ?= signoff
+CI_OUT := build/ci
+CI_FUNCTION ?= lock,design,bench
+
+.PHONY: ci ci-function ci-flow
+ci: ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) run signoff/valu_lane.toml --only $(CI_FUNCTION) --out $(CI_OUT)/valu_lane_function
+	$(SIGNOFF) run signoff/valu_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/valu_top_function
+
+ci-flow:
+	$(MAKE) place LEVEL=valu_top
+	$(MAKE) check-floorplan LEVEL=valu_lane
+	$(MAKE) check-floorplan LEVEL=valu_top
+	$(MAKE) check-flow LEVEL=valu_lane STAGE=place
+	$(MAKE) check-flow LEVEL=valu_top STAGE=place
+	$(SIGNOFF) run signoff/valu_lane.toml --early build/valu_lane/4_place.def --out $(CI_OUT)/valu_lane_early
+	$(SIGNOFF) run signoff/valu_top.toml --early build/valu_top/4_place.def --out $(CI_OUT)/valu_top_early
