@@ -18,6 +18,7 @@ PNR_VERSION = $(shell $(PNR) -version)
 SIM := poppy
 SIM_SEED ?= 1
 SIM_RUN = $(SIM) sim --threads $(THREADS) --seed $(SIM_SEED)
+SIM_NETLIST_FLAGS := -nospecify
 SIM_VERSION = $(shell $(SIM) --version)
 
 # equivalence
