@@ -90,11 +90,18 @@ module valu_completion
     end
   end
 
-  // every status code fits in two bits
+  // Every status code fits in two bits. The fields are reset so that no
+  // completion output is unknown after reset, even while cmp_valid is low.
   always_ff @(posedge clk) begin
-    cmp_thread <= thread[head];
-    cmp_tag <= tag[head];
-    cmp_code <= status[head];
+    if (!rst_n) begin
+      cmp_thread <= '0;
+      cmp_tag <= '0;
+      cmp_code <= '0;
+    end else if (retire) begin
+      cmp_thread <= thread[head];
+      cmp_tag <= tag[head];
+      cmp_code <= status[head];
+    end
   end
 
   assign cmp_status = {2'b00, cmp_code};

@@ -186,8 +186,17 @@ module valu_reduce
 
   always_ff @(posedge out_gated_clk) begin
     red_data <= entry_data[out_ptr];
-    red_thread <= meta_thread[out_ptr];
-    red_tag <= meta_tag[out_ptr];
+  end
+
+  // thread and tag are reset so that they are never unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      red_thread <= '0;
+      red_tag <= '0;
+    end else if (out_load) begin
+      red_thread <= meta_thread[out_ptr];
+      red_tag <= meta_tag[out_ptr];
+    end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) rdp_valid == {4{rdp_valid[0]}});
