@@ -1,0 +1,281 @@
+Project checks
+==============
+
+Sign-off judges each level on its own. It does not shift the scan chains,
+time the lanes inside the top, add the two levels' supply drop or compare a
+stage's timing with the routed result, so we keep six checks of our own for
+these. Every check prints one line per item, ``PASS`` or ``FAIL`` with its
+figure, and exits non-zero when an item fails. A check that cannot run fails
+too: a missing file, report or report section, a line it cannot read, a crash
+and a time-out all end in ``FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - script
+     - limit
+     - input
+   * - scan shift
+     - ``scripts/check_scan.sh``
+     - every chain returns its pattern
+     - stitched netlist of a level
+   * - reset from X
+     - ``scripts/check_reset_x.sh``
+     - control outputs known after the release
+     - RTL or synthesized netlist
+   * - SLVT share
+     - ``scripts/check_slvt.tcl``
+     - at most 28% of the standard cells
+     - placed or final database, or a netlist
+   * - flat timing
+     - ``scripts/check_flat_timing.tcl``
+     - no negative setup or hold slack
+     - both final netlists and sign-off's parasitics
+   * - stage margins
+     - ``scripts/check_margins.tcl``
+     - the margin of each stage
+     - stage endpoint files and the routed level
+   * - summed drop
+     - ``scripts/check_ir_sum.tcl``
+     - 1.0% lane, 2.0% top, 3% in all
+     - sign-off reports of both levels
+
+The scripts run from the repository root. They take the commands of the
+simulator and of the layout tool from the variables of ``tools/tools.mk``
+(``SIM_RUN``, ``SIM_NETLIST_FLAGS`` and ``PNR_RUN``), which must be in the
+environment. ``SIM_NETLIST_FLAGS`` holds the options for a netlist run from X
+with the kit's cell models and timing checks off. The Tcl scripts run in the
+layout tool (``$PNR_RUN script.tcl``) with ``TECH=build/tech``. Work files go
+to ``$CHECK_DIR`` (``build/checks`` by default).
+
+Scan shift
+----------
+
+The chains are stitched after placement by ``flow/scan_stitch.tcl``, which
+lists each chain in ``build/<level>/scan_chains.rpt`` with its length and its
+number of inversions. The check simulates the stitched netlist in four states
+from X, with ``scan_mode`` and ``scan_en`` at 1, both clock ports pulsed at
+100 MHz, the resets high and every other input at 0. All chains shift at once. Each chain gets
+a random pattern 256 bits longer than the chain, and the bit that enters
+before rising edge t must leave after edge t + n - 1, where n is the length.
+It is inverted when the chain's inversion count is odd. Every SDFH flop
+inverts, so a lane chain of 1,125 flops has 1,125 inversions. The lockup
+latches at the lane crossings add no cycle, because each passes its bit in
+the low half of the clock.
+
+A chain passes when every bit that has had time to cross it comes out as
+expected and none is X. The pattern changes on one bit in 16 on average. That
+still shows a wrong length at every change, and it keeps the netlist far
+quieter than white noise would, so the top runs in under two minutes.
+
+The netlist is ``build/<level>/6_final.v``, or else one written from
+``4_place.odb``. At the top every ``u_lane_N`` instance runs the lane's own
+netlist. The kit's cell models are RVT only, so the check makes renamed LVT
+and SLVT copies in its work folder. It also gives each flop and latch output
+10 ps there, so that a flop behind more clock buffers than its neighbour
+never takes the neighbour's new value on the same edge. The clock gate and
+the register file use ``models/``.
+
+::
+
+   scripts/check_scan.sh valu_lane
+   scripts/check_scan.sh valu_top
+
+To see it fail, cut the scan input of one flop in a copy of the netlist::
+
+   sed -f tests/cases/check_scan_cut_chain.sed build/checks/scan/valu_lane/netlist.v > build/checks/cut.v
+   scripts/check_scan.sh valu_lane build/checks/cut.v
+
+The chain of that flop then returns only X.
+
+Reset from X
+------------
+
+The testbench ``tb/checks/reset_x_tb.sv`` starts the level with every
+register at X, holds each reset low from time 0 for ten rising edges of its
+own clock and releases it on the next falling edge. The inputs stay idle
+(valids at 0, ``red_ready`` and ``st_ready`` at 1, test inputs at 0), and the
+run ends 60 core cycles after both releases. Each output below is sampled on
+every falling edge of its clock after its reset is released, and must be 0
+or 1 each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - outputs
+   * - ``valu_top``
+     - ``core_clk``
+     - ``op_ready``, ``cmp_valid``, ``cmp_status``, ``cmp_thread``,
+       ``cmp_tag``, ``red_valid``, ``red_thread``, ``red_tag``
+   * - ``valu_top``
+     - ``mem_clk``
+     - ``ld_ready``, ``st_valid``
+   * - ``valu_lane``
+     - ``core_clk``
+     - ``std_valid``, ``rdp_valid``, ``wbk_valid``
+
+::
+
+   scripts/check_reset_x.sh valu_top
+   scripts/check_reset_x.sh valu_top synth
+
+The second form runs ``1_synth.v`` with the kit's models, and at the top
+links the lane's ``1_synth.v``. The bad input is a patch that drops the reset
+of the lane's second store line flag, which leaves ``std_valid`` at X for one
+cycle::
+
+   scripts/check_reset_x.sh valu_lane --patch tests/cases/check_reset_x_no_store_reset.patch
+
+SLVT share
+----------
+
+The check counts the instances of each Vt flavour by the suffix of the cell
+name (``_SL``, ``_L`` or ``_R``). Taps, fill and decap (``tech(tap_cell)``
+and ``tech(fill_cells)``) and the macros (``fakeregfile_64x64`` and the
+lanes at the top) are left out. The level fails when SLVT cells are more than
+``tech(slvt_cap)`` of the rest, which the technology set-up gives as 28%.
+A database is read in the layout tool, and a netlist is read as text, so
+``tclsh`` can run it too::
+
+   DESIGN=build/valu_lane/4_place.odb LEVEL=valu_lane TECH=build/tech $PNR_RUN scripts/check_slvt.tcl
+   DESIGN=tests/cases/check_slvt_over_cap.v TECH=build/tech tclsh scripts/check_slvt.tcl
+
+The second line is the bad input, ten cells of which three are SLVT.
+
+Flat timing
+-----------
+
+The lane's budgets (60% of the period outside each pin) are only a split of
+the work, so we time the unit flat once both levels are routed. The check
+reads ``build/valu_lane/6_final.v`` and ``build/valu_top/6_final.v``, links
+``valu_top`` with its hierarchy kept, and reads sign-off's parasitics
+(``build/signoff/<level>/parasitics/SS.spef`` and ``FF.spef``), the lane's
+once for each of ``u_lane_0`` to ``u_lane_3`` with ``read_spef -path``. Each
+mode (``constraints/valu_top.func.sdc`` and ``.shift.sdc``) is timed at the
+slow and the fast corner, one session each, with clocks propagated and the
+port budgets counted from the mean clock arrival as in sign-off. For every
+clock the check reports the worst setup and hold slack, and it fails on a
+negative one or on a driver without parasitics.
+
+::
+
+   TECH=build/tech $PNR_RUN scripts/check_flat_timing.tcl
+
+Before routing the set-up can be tried on other netlists
+(``TOP_NETLIST``, ``LANE_NETLIST``), without parasitics
+(``FLAT_PARASITICS=none``) or with SPEF files of another folder laid out as
+sign-off's (``SIGNOFF_DIR``), and with ideal clocks (``FLAT_CLOCKS=ideal``).
+``FLAT_MODE`` and ``FLAT_CORNER`` pick one session. The bad input
+``tests/cases/check_flat_timing/`` holds a functional SDC with ``core_clk``
+at 300 ps and is read with ``FLAT_SDC_DIR=tests/cases/check_flat_timing``.
+
+Stage margins
+-------------
+
+Each layout stage judges its results by its own timing, which is more or
+less optimistic than the routed result. Every stage from synthesis to global
+route therefore carries a margin, and on its 1,000 worst setup endpoints the
+stage's slack minus the extracted slack must stay within it. A stage that was
+more pessimistic than the routed level always passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - file
+     - margin (ps)
+     - timed with
+   * - synthesis
+     - ``synth.endpoints``
+     - 75
+     - the synthesized netlist, ideal clocks, no wires
+   * - floorplan
+     - ``floorplan.endpoints``
+     - 75
+     - the floorplan, ideal clocks, no wires
+   * - placement
+     - ``place.endpoints``
+     - 37
+     - placement estimate, ideal clocks
+   * - clock tree
+     - ``cts.endpoints``
+     - 30
+     - placement estimate, propagated clocks
+   * - global route
+     - ``grt.endpoints``
+     - 20
+     - global route estimate, propagated clocks
+
+The margins are set in ``flow/settings/margins.tcl`` and come from the
+period and the plan's budgets. Without wires the longest path lacks its wire
+delay and the clock its skew, which we take as 10% of the core period
+(74 ps, rounded to 75). Placed timing must come within 5% of the period
+before routing (37 ps on ``core_clk``), which the placed margin holds to.
+The clock tree stage still lacks the hold buffers and the routes' detours,
+and we give it the skew budget of sign-off's clock check (30 ps). Global
+route knows the detours, and only coupling and the router's own choices are
+left (20 ps).
+
+Each stage writes its file with ``write_endpoints`` from
+``scripts/endpoints.tcl``, one line per endpoint with the slack in ps, the
+capturing clock and the pin. The stage scripts source it and call it as
+follows. Before placement ``scan_en`` has no buffer tree and its thousands of
+SE pins would fill the list, so the first two calls are made with it held at
+0 (``set_case_analysis``), as the placement stage does while it places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - call
+   * - ``flow/floorplan.tcl``
+     - after reading ``1_synth.sdc`` and before the scan flops are swapped:
+       ``write_endpoints $build/synth.endpoints``
+   * - ``flow/floorplan.tcl``
+     - at the end: ``write_endpoints $build/floorplan.endpoints``
+   * - ``flow/place.tcl``
+     - after the last ``estimate_parasitics -placement``:
+       ``write_endpoints $build/place.endpoints``
+   * - ``flow/cts.tcl``
+     - after the last ``estimate_parasitics -placement``:
+       ``write_endpoints $build/cts.endpoints``
+   * - ``flow/grt.tcl``
+     - after the last ``estimate_parasitics -global_routing``:
+       ``write_endpoints $build/grt.endpoints``
+
+The check reads the routed database (``6_final.odb``) with sign-off's
+slow-corner parasitics and the flow SDC, and looks up the slack of each
+listed endpoint::
+
+   LEVEL=valu_lane TECH=build/tech $PNR_RUN scripts/check_margins.tcl
+
+``MARGIN_STAGES`` limits the stages, ``MARGIN_DIR`` names another folder of
+endpoint files, and ``MARGIN_REFERENCE`` with ``MARGIN_PARASITICS=placement``
+puts a placed database in place of the routed one. The bad input
+``tests/cases/check_margins_optimistic/place.endpoints`` claims 700 ps of
+placed slack on three lane outputs::
+
+   LEVEL=valu_lane TECH=build/tech MARGIN_DIR=tests/cases/check_margins_optimistic \
+     MARGIN_STAGES=place MARGIN_REFERENCE=build/valu_lane/4_place.odb \
+     MARGIN_PARASITICS=placement $PNR_RUN scripts/check_margins.tcl
+
+Summed drop
+-----------
+
+The static drop of 3% per rail is split between the lane (1.0%) and the top
+(2.0%), and sign-off judges each level against its own share in
+``signoff/<level>.limits.toml``. The lane's drop adds to the top's at every
+lane, so the check reads the drop of each supply net from both levels'
+``build/signoff/<level>/report.json`` (items ``drop/<net>`` of the check
+``ir``), and checks each level against its share and the sum against 3%.
+A net found in only one report fails.
+
+::
+
+   tclsh scripts/check_ir_sum.tcl
+   tclsh scripts/check_ir_sum.tcl tests/cases/check_ir_sum/valu_lane.report.json tests/cases/check_ir_sum/valu_top.report.json
+
+The second line is the bad input, with 2.4% on the top's ``VDD``.

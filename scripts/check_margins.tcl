@@ -1,0 +1,139 @@
+# Stage margins: each stage's setup slack against the extracted slack at the same endpoints
+set level $env(LEVEL)
+set build [expr {[info exists env(BUILD)] ? $env(BUILD) : "build/$level"}]
+set lane_dir [file join [file dirname $build] valu_lane]
+set stage_dir [expr {[info exists env(MARGIN_DIR)] ? $env(MARGIN_DIR) : $build}]
+set stages [expr {[info exists env(MARGIN_STAGES)] ? $env(MARGIN_STAGES) : {synth floorplan place cts grt}}]
+set reference [expr {[info exists env(MARGIN_REFERENCE)] ? $env(MARGIN_REFERENCE) : "$build/6_final.odb"}]
+set extraction [expr {[info exists env(SIGNOFF_DIR)] ? $env(SIGNOFF_DIR) : "build/signoff"}]
+set parasitics [expr {[info exists env(MARGIN_PARASITICS)] ? $env(MARGIN_PARASITICS) : "spef"}]
+source [file join $env(TECH) tech.tcl]
+source flow/settings/margins.tcl
+
+set failures 0
+proc result {ok text} {
+  global failures
+  if {!$ok} {
+    incr failures
+  }
+  puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
+}
+
+# stage files
+set judged {}
+foreach stage $stages {
+  set file [file join $stage_dir $stage.endpoints]
+  if {![info exists margin($stage)]} {
+    result 0 "margin $level $stage: flow/settings/margins.tcl has no margin for it"
+  } elseif {![file exists $file]} {
+    result 0 "margin $level $stage: $file does not exist"
+  } else {
+    lappend judged $stage
+  }
+}
+if {![file exists $reference]} {
+  result 0 "margin $level: the reference $reference does not exist"
+  exit 1
+}
+
+# Reference timing: the routed database with sign-off's extracted parasitics
+# at the slow corner. MARGIN_PARASITICS=placement puts the placement estimate
+# in their place, which only tries the check.
+read_db $reference
+source flow/read_libs.tcl
+set ::clock_tree_built [expr {$parasitics eq "spef"}]
+read_sdc $build/1_synth.sdc
+source $tech(rc)
+if {$parasitics eq "spef"} {
+  set spef [file join $extraction $level parasitics SS.spef]
+  if {![file exists $spef]} {
+    result 0 "margin $level: $spef does not exist, so the level has no extracted parasitics yet"
+    exit 1
+  }
+  set channel [open $spef]
+  set divider /
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
+  }
+  close $channel
+  if {$divider eq "/"} {
+    read_spef $spef
+  } elseif {[llength [info commands sta::set_path_divider]]} {
+    sta::set_path_divider $divider
+    read_spef $spef
+    sta::set_path_divider /
+  } else {
+    result 0 "margin $level: $spef divides names with $divider, which this session cannot read"
+    exit 1
+  }
+  set origin "extracted"
+} else {
+  estimate_parasitics -placement
+  set origin "placement estimate"
+}
+
+proc reference_slack {name} {
+  set objects [get_pins -quiet $name]
+  if {![llength $objects]} {
+    set objects [get_ports -quiet $name]
+  }
+  foreach object $objects {
+    if {[get_full_name $object] eq $name} {
+      return [get_property $object slack_max]
+    }
+  }
+  return ""
+}
+
+# Stage slack minus reference slack, on each endpoint of the stage's file
+foreach stage $judged {
+  set file [file join $stage_dir $stage.endpoints]
+  set channel [open $file]
+  set count 0
+  set over 0
+  set missing 0
+  set unparsed 0
+  set total 0.0
+  set worst ""
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(-?[0-9.eE+-]+)\s+(\S+)\s+(\S+)$} $line -> slack clock name]} {
+      incr unparsed
+      continue
+    }
+    set extracted [reference_slack $name]
+    if {$extracted eq "" || abs($extracted) > 1e20} {
+      incr missing
+      continue
+    }
+    set gap [expr {$slack - $extracted}]
+    incr count
+    set total [expr {$total + $gap}]
+    if {$gap > $margin($stage)} {
+      incr over
+    }
+    if {$worst eq "" || $gap > [lindex $worst 0]} {
+      set worst [list $gap $name $slack $extracted]
+    }
+  }
+  close $channel
+
+  if {$unparsed > 0} {
+    result 0 "margin $level $stage: $unparsed lines of $file not understood"
+  }
+  if {$missing > 0} {
+    result 0 "margin $level $stage: $missing endpoints of $file have no timed slack in $reference"
+  }
+  if {$count == 0} {
+    result 0 "margin $level $stage: no endpoint to compare in $file"
+    continue
+  }
+  lassign $worst gap name slack extracted
+  result [expr {$over == 0}] [format "margin %s %s: worst %.1f ps over the %s (%.1f against %.1f) at %s, mean %.1f, margin %s ps, %d of %d endpoints outside" \
+    $level $stage $gap $origin $slack $extracted $name [expr {$total / $count}] $margin($stage) $over $count]
+}
+exit [expr {$failures > 0}]
