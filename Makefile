@@ -168,6 +168,19 @@ check-flow:
 check-floorplan:
 	LEVEL=$(LEVEL) DESIGN=$(BUILD)/4_place.def TECH=$(TECH) $(PNR_RUN) scripts/check_floorplan.tcl
 
+# The project's own checks of a placed or final level (doc/checks.rst)
+CHECK_STAGE ?= 4_place
+export SIM_RUN PNR_RUN SIM_NETLIST_FLAGS
+.PHONY: check-scan check-reset check-slvt
+check-scan:
+	CHECK_DIR=$(BUILD)/checks scripts/check_scan.sh $(LEVEL)
+
+check-reset:
+	CHECK_DIR=$(BUILD)/checks scripts/check_reset_x.sh $(LEVEL)
+
+check-slvt:
+	DESIGN=$(BUILD)/$(CHECK_STAGE).odb LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_slvt.tcl
+
 # Landing check: function at both levels, the flow at full size, the early
 # constraint check on each placed level and the floorplan check.
 SIGNOFF ?= signoff
@@ -187,5 +200,11 @@ ci-flow:
 	$(MAKE) check-floorplan LEVEL=valu_top
 	$(MAKE) check-flow LEVEL=valu_lane STAGE=place
 	$(MAKE) check-flow LEVEL=valu_top STAGE=place
+	$(MAKE) check-slvt LEVEL=valu_lane
+	$(MAKE) check-slvt LEVEL=valu_top
+	$(MAKE) check-reset LEVEL=valu_lane
+	$(MAKE) check-reset LEVEL=valu_top
+	$(MAKE) check-scan LEVEL=valu_lane
+	$(MAKE) check-scan LEVEL=valu_top
 	$(SIGNOFF) run signoff/valu_lane.toml --early build/valu_lane/4_place.def --out $(CI_OUT)/valu_lane_early
 	$(SIGNOFF) run signoff/valu_top.toml --early build/valu_top/4_place.def --out $(CI_OUT)/valu_top_early
