@@ -28,7 +28,7 @@ BLACKBOX_valu_top = valu_lane
 BLACKBOX_RTL_valu_lane =
 BLACKBOX_RTL_valu_top = rtl/lane/valu_lane.sv
 BLACKBOX_LIB_valu_lane =
-BLACKBOX_LIB_valu_top = $(wildcard build/valu_lane/valu_lane_slow.lib)
+BLACKBOX_LIB_valu_top = build/valu_lane/valu_lane_slow.lib
 RTL := $(RTL_$(LEVEL))
 BLACKBOX := $(BLACKBOX_$(LEVEL))
 BLACKBOX_RTL := $(BLACKBOX_RTL_$(LEVEL))
@@ -85,7 +85,11 @@ SYNTH_INPUTS = $(SYNTH_SCRIPT) tools/tools.mk $(TECH_FILES) $(RTL) $(BLACKBOX_RT
 SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_THREADS) $(BLACKBOX)
 SYNTH_OUTPUTS = $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc $(BUILD)/1_synth.rpt
 
-synth: tech
+# The top is synthesized against the lane's timing view, so the lane comes first.
+SYNTH_NEEDS_valu_lane =
+SYNTH_NEEDS_valu_top = abstract-lane
+
+synth: tech $(SYNTH_NEEDS_$(LEVEL))
 	$(call staged,synth $(LEVEL),$(BUILD)/.synth.sha,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),$(SYNTH_OUTPUTS),$(LOGS)/synth.log,\
 	  RTL="$(RTL)" BLACKBOX="$(BLACKBOX)" BLACKBOX_RTL="$(BLACKBOX_RTL)" BLACKBOX_LIB="$(BLACKBOX_LIB)" SDC=$(SDC) SIGNOFF_SDC=$(SIGNOFF_SDC) $(SYNTH_RUN))
 
@@ -208,3 +212,33 @@ ci-flow:
 	$(MAKE) check-scan LEVEL=valu_top
 	$(SIGNOFF) run signoff/valu_lane.toml --early build/valu_lane/4_place.def --out $(CI_OUT)/valu_lane_early
 	$(SIGNOFF) run signoff/valu_top.toml --early build/valu_top/4_place.def --out $(CI_OUT)/valu_top_early
+
+# Equivalence of one netlist of the level with its RTL, in build/LEVEL/equiv/STEM.
+# Stages that write no Verilog get it from their database first.
+EQUIV_NETLIST ?= $(BUILD)/1_synth.v
+EQUIV_STEM = $(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET ?= 1200
+EQUIV_HOOK := tools/hooks/equiv_check.sh
+EQUIV_VERILOG_HOOK := tools/hooks/equiv_netlist.tcl
+DATABASE_VERILOG := 4_place 5_cts 6_1_grt 6_2_route
+EQUIV_CLOCKS_valu_lane = core_clk
+EQUIV_CLOCKS_valu_top = core_clk mem_clk
+
+# The scan chains only shift with scan_en high, and scan_out is tied low in the RTL.
+EQUIV_HELD := scan_en=0
+EQUIV_DROPPED := scan_out
+EQUIV_TIED := scan_in
+
+.PHONY: equiv
+equiv:
+ifneq ($(filter $(EQUIV_STEM),$(DATABASE_VERILOG)),)
+	$(call staged,verilog $(LEVEL) $(EQUIV_STEM),$(BUILD)/.$(EQUIV_STEM).v.sha,$(BUILD)/$(EQUIV_STEM).odb $(EQUIV_VERILOG_HOOK),$(PNR_VERSION),\
+	  $(EQUIV_NETLIST),$(LOGS)/$(EQUIV_STEM)_verilog.log,\
+	  STAGE_ODB=$(BUILD)/$(EQUIV_STEM).odb STAGE_VERILOG=$(EQUIV_NETLIST) $(PNR_RUN) $(EQUIV_VERILOG_HOOK))
+endif
+	@LEVEL=$(LEVEL) TECH=$(TECH) NETLIST=$(EQUIV_NETLIST) OUT=$(BUILD)/equiv/$(EQUIV_STEM) STAGES=$(BUILD)/stages \
+	  RTL="$(RTL)" BLACKBOX="$(BLACKBOX)" BLACKBOX_RTL="$(BLACKBOX_RTL)" CLOCKS="$(EQUIV_CLOCKS_$(LEVEL))" \
+	  HELD="$(EQUIV_HELD)" DROPPED="$(EQUIV_DROPPED)" TIED="$(EQUIV_TIED)" \
+	  SYNTH="$(SYNTH)" EQUIV_RUN="$(EQUIV_RUN)" THREADS=$(EQUIV_THREADS) BUDGET=$(EQUIV_BUDGET) \
+	  bash $(EQUIV_HOOK)
