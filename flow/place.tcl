@@ -46,6 +46,13 @@ source flow/scan_enable.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair before the clock tree, so that the tree starts from a placement
+# that meets timing with estimated wires. Hold waits for the real clock
+# arrivals after the tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 check_placement
 
 write_db $build/4_place.odb

@@ -364,7 +364,7 @@ proc scan_reach {net depth} {
       lappend found [list latch $inst]
     } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> lane_chain]} {
       lappend found [list lane [$inst findITerm scan_out\[$lane_chain\]]]
-    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} $master_name]} {
+    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         set found [concat $found [scan_reach $out [expr {$depth - 1}]]]
@@ -426,7 +426,8 @@ for {set i 0} {$i < $settings(scan_chains)} {incr i} {
 }
 
 # A reset synchronizer stage is a flop with an asynchronous reset whose data
-# is a constant or the output of another such flop.
+# is a constant or the output of another such flop, through at most seven
+# buffers or inverters that placement repair may have added.
 proc async_flop {inst} {
   return [expr {[$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL"}]
 }
@@ -436,7 +437,7 @@ proc sync_stage {inst} {
     return 0
   }
   set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -450,7 +451,7 @@ proc sync_stage {inst} {
     if {[regexp {^TIE} $master_name] || [async_flop $driver]} {
       return 1
     }
-    if {![regexp {^(BUF|INV)} $master_name]} {
+    if {![regexp {^(BUF|INV|CKINV)} $master_name]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
