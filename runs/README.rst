@@ -36,3 +36,21 @@ otherwise. Before routing, parasitics are estimated from placement.
      - not routed
      - not routed
      - 85,281 (lanes included)
+   * - r02
+     - valu_lane
+     - placement
+     - +45.1
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 13,651
+   * - r02
+     - valu_top
+     - placement
+     - +42.2 / +73.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 85,246 (lanes included)
