@@ -9,6 +9,8 @@ class lane_read;
   int entry;
   slice_t data;
   logic [7:0] known;
+  bit slot_use;
+  bit store_use;
 endclass
 
 // One micro-operation fired on an array, with the slot reads it uses.
@@ -119,6 +121,7 @@ class valu_lane_env;
   bit generating = 1'b0;
   int load_pct = 15;
   int store_pct = 10;
+  int meet_pct = 20;
   int job_pct = 70;
   logic [7:0] pool[$];
 
@@ -130,6 +133,14 @@ class valu_lane_env;
   int rdp_checked = 0;
   int unchecked = 0;
   int cycle = 0;
+
+  // reads that met a write of their entry, by writer and by consumer
+  localparam int BYPASS_LOAD = 0;
+  localparam int BYPASS_ARRAY = 1;
+  localparam int BYPASS_PART = 2;
+  localparam int BYPASS_PAIR = 3;
+  int bypass_slot [4] = '{0, 0, 0, 0};
+  int bypass_store [4] = '{0, 0, 0, 0};
 
   localparam int MODE_RANDOM = 0;
   localparam int MODE_CHAIN = 1;
@@ -243,6 +254,33 @@ class valu_lane_env;
     return register_id;
   endfunction
 
+  // A register of an entry that some bank writes in cycle when, to make a
+  // read meet that write. Falls back to a random register.
+  function logic [7:0] written_reg(int when);
+    int first;
+    int bank;
+    first = rnd_range(0, 3);
+    for (int k = 0; k < 4; k++) begin
+      bank = (first + k) % 4;
+      if (writes[when % HORIZON][bank] != null)
+        return {6'(writes[when % HORIZON][bank].entry), 2'(bank)};
+    end
+    return pick_reg();
+  endfunction
+
+  // a register that some bank reads in cycle when
+  function logic [7:0] read_reg(int when);
+    int first;
+    int bank;
+    first = rnd_range(0, 3);
+    for (int k = 0; k < 4; k++) begin
+      bank = (first + k) % 4;
+      if (read_entry[when % HORIZON][bank] >= 0)
+        return {6'(read_entry[when % HORIZON][bank]), 2'(bank)};
+    end
+    return pick_reg();
+  endfunction
+
   function int bank_of(logic [7:0] register_id);
     return int'(register_id[1:0]);
   endfunction
@@ -310,6 +348,7 @@ class valu_lane_env;
   function void request_slot(int array, int slot_index, logic [7:0] register_id);
     lane_read read;
     read = read_bank(bank_of(register_id), entry_of(register_id));
+    read.slot_use = 1'b1;
     slot[array][slot_index] = read;
     pin_rd_en[3 * array + slot_index] = 1'b1;
     case (slot_index)
@@ -360,7 +399,10 @@ class valu_lane_env;
     logic [7:0] register_id;
     slice_t data;
     bit half;
-    register_id = pick_reg();
+    if (chance(meet_pct))
+      register_id = read_reg(cycle - 1);
+    else
+      register_id = pick_reg();
     if (!write_free(cycle + 1, bank_of(register_id)))
       return;
     half = chance(50);
@@ -384,6 +426,7 @@ class valu_lane_env;
     c = (cycle + 4) % HORIZON;
     std_busy[c] = 1'b1;
     std_read[c] = read_bank(bank_of(register_id), entry_of(register_id));
+    std_read[c].store_use = 1'b1;
     std_high[c] = 1'b0;
     c = (cycle + 5) % HORIZON;
     std_busy[c] = 1'b1;
@@ -602,8 +645,10 @@ class valu_lane_env;
     for (int a = 0; a < 2; a++) begin
       if (pair_job != null || array_job[a] != null || fired[a] || !chance(job_pct))
         continue;
-      va = pick_reg();
+      va = chance(meet_pct) ? written_reg(cycle + 3) : pick_reg();
       vb = chance(15) ? va : pick_reg();
+      if (chance(meet_pct / 2))
+        vb = written_reg(cycle + 3);
       vd = pick_reg();
       case (mode)
         MODE_CHAIN: begin
@@ -657,7 +702,7 @@ class valu_lane_env;
     if (generating && chance(load_pct))
       try_load();
     if (generating && chance(store_pct))
-      void'(try_store(pick_reg()));
+      void'(try_store(chance(meet_pct) ? written_reg(cycle + 2) : pick_reg()));
     if (pair_job != null) begin
       if (job_step(pair_job))
         pair_job = null;
@@ -670,7 +715,9 @@ class valu_lane_env;
       new_jobs();
   endfunction
 
-  // model of the banks: reads of this cycle see the data before its writes
+  // Model of the banks. A read of an entry that is written in the same cycle
+  // takes the written words from the write and the rest from the bank, so
+  // the writes of a cycle go in before its reads are resolved.
 
   function void compute(lane_uop uop);
     slice_t acc;
@@ -703,14 +750,6 @@ class valu_lane_env;
     lane_read read;
     lane_write write;
     int c;
-    c = (now + HORIZON - 2) % HORIZON;
-    for (int b = 0; b < 4; b++) begin
-      read = read_obj[c][b];
-      if (read != null) begin
-        read.data = bank_data[b][read.entry];
-        read.known = bank_known[b][read.entry];
-      end
-    end
     c = now % HORIZON;
     for (int b = 0; b < 4; b++) begin
       write = writes[c][b];
@@ -730,8 +769,38 @@ class valu_lane_env;
         else
           bank_known[b][write.entry] = bank_known[b][write.entry] & ~write.masks[i];
       end
-      writes[c][b] = null;
     end
+    c = (now + HORIZON - 2) % HORIZON;
+    for (int b = 0; b < 4; b++) begin
+      read = read_obj[c][b];
+      if (read == null)
+        continue;
+      read.data = bank_data[b][read.entry];
+      read.known = bank_known[b][read.entry];
+      write = writes[now % HORIZON][b];
+      if (write != null && write.entry == read.entry)
+        count_bypass(read, write);
+    end
+    c = now % HORIZON;
+    for (int b = 0; b < 4; b++)
+      writes[c][b] = null;
+  endfunction
+
+  // A read that meets a write of its entry in the same cycle
+  function void count_bypass(lane_read read, lane_write write);
+    int kind;
+    if (write.load)
+      kind = BYPASS_LOAD;
+    else if (write.uops.size() > 1)
+      kind = BYPASS_PAIR;
+    else if (write.masks[0] != 8'hFF)
+      kind = BYPASS_PART;
+    else
+      kind = BYPASS_ARRAY;
+    if (read.slot_use)
+      bypass_slot[kind]++;
+    if (read.store_use)
+      bypass_store[kind]++;
   endfunction
 
   // outputs of one cycle against the expectations
@@ -978,6 +1047,10 @@ module valu_lane_tb;
     for (int k = 0; k < 4; k++)
       data[32*k +: 32] = env.rand_word();
     data[255:128] = data[127:0];
+    load_data_now(register_id, half, data);
+  endtask
+
+  task automatic load_data_now(logic [7:0] register_id, int half, slice_t data);
     env.pin_ldw_valid = 1'b1;
     env.pin_ldw_reg = register_id;
     env.pin_ldw_half = half[0];
@@ -1055,7 +1128,8 @@ module valu_lane_tb;
   endtask
 
   // A read and a write of one entry in the same cycle: the read returns the
-  // old data. Store reads meet load halves and array results here.
+  // written words from the write and the other words from the bank. Store
+  // reads meet load halves and array results here.
   task automatic same_cycle_cases();
     logic [7:0] register_id;
     lane_uop uop;
@@ -1091,6 +1165,127 @@ module valu_lane_tb;
     end
   endtask
 
+  // Bytes near the limits of every element width, so that adds, subtracts
+  // and MACs saturate both ways in every cell.
+  function automatic logic [31:0] extreme_word();
+    logic [7:0] byte_values [7];
+    logic [31:0] word;
+    byte_values = '{8'h00, 8'h01, 8'h40, 8'h7F, 8'h80, 8'hC0, 8'hFF};
+    for (int k = 0; k < 4; k++)
+      word[8*k +: 8] = byte_values[env.rnd_range(0, 6)];
+    return word;
+  endfunction
+
+  // The first four registers of the pool hold the limits (0x8000, 0x7FFF,
+  // 0x80 and 0x7F in every element) and the others random extremes.
+  task automatic fill_extremes();
+    logic [31:0] limits [4];
+    int index;
+    int half;
+    slice_t data;
+    limits = '{32'h8000_8000, 32'h7FFF_7FFF, 32'h8080_8080, 32'h7F7F_7F7F};
+    index = 0;
+    half = 0;
+    env.generating = 1'b0;
+    while (index < env.pool.size()) begin
+      @(posedge core_clk);
+      #(period / 4.0);
+      if (env.writes[(cycle + 1) % valu_lane_env::HORIZON][env.bank_of(env.pool[index])] != null)
+        continue;
+      for (int k = 0; k < 4; k++)
+        data[32*k +: 32] = index < 4 ? limits[index] : extreme_word();
+      data[255:128] = data[127:0];
+      load_data_now(env.pool[index], half, data);
+      half++;
+      if (half == 2) begin
+        half = 0;
+        index++;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // one micro-operation with the given fields, placed once its array is free
+  task automatic fixed_job(int array, logic [2:0] aop, logic [1:0] ew, logic sgn, logic sat,
+                           logic high, logic [7:0] va, logic [7:0] vb, logic [7:0] vd);
+    lane_job job;
+    int kind;
+    while (1) begin
+      @(posedge core_clk);
+      #(period / 4.0);
+      if (env.array_job[array] == null && env.pair_job == null && !env.fired[array])
+        break;
+    end
+    case (aop)
+      AOP_MUL: kind = 1;
+      AOP_MAC: kind = 2;
+      default: kind = 0;
+    endcase
+    job = env.single_job(array, kind, va, vb, vd);
+    job.uops[0].aop = aop;
+    job.uops[0].ew = aop == AOP_MUL ? EW_8 : ew;
+    job.uops[0].sgn = sgn;
+    job.uops[0].sat = sat;
+    job.uops[0].high = high;
+    env.array_job[array] = job;
+  endtask
+
+  // Every width and signedness of saturating adds and subtracts on the limit
+  // registers and on random extremes, and MAC chains driven into both limits,
+  // on both arrays. Results are read back before their register is reused.
+  task automatic saturation_cases();
+    int pairs [6][2];
+    int index;
+    logic [7:0] va;
+    logic [7:0] vb;
+    logic [7:0] vd;
+    pairs = '{'{0, 1}, '{1, 0}, '{0, 0}, '{1, 1}, '{2, 3}, '{3, 2}};
+    fill_extremes();
+    index = 4;
+    for (int round = 0; round < 2; round++)
+      for (int ew = 0; ew < 4; ew++)
+        for (int sgn = 0; sgn < 2; sgn++)
+          for (int op = 0; op < 2; op++)
+            for (int array = 0; array < 2; array++)
+              for (int p = 0; p < 6; p++) begin
+                if (round == 0) begin
+                  va = env.pool[pairs[p][0]];
+                  vb = env.pool[pairs[p][1]];
+                end else begin
+                  va = env.pool[env.rnd_range(4, env.pool.size() - 1)];
+                  vb = env.pool[env.rnd_range(0, env.pool.size() - 1)];
+                end
+                vd = env.pool[index];
+                fixed_job(array, op == 0 ? AOP_ADD : AOP_SUB, 2'(ew), sgn[0], 1'b1, 1'b0, va, vb,
+                          vd);
+                index++;
+                if (index == env.pool.size()) begin
+                  while (!env.idle())
+                    @(posedge core_clk);
+                  wait_cycles(14);
+                  store_pool();
+                  index = 4;
+                end
+              end
+    for (int sgn = 0; sgn < 2; sgn++)
+      for (int high = 0; high < 2; high++)
+        for (int array = 0; array < 2; array++)
+          for (int p = 3; p < 6; p++) begin
+            va = env.pool[pairs[p][0]];
+            vb = env.pool[pairs[p][1]];
+            vd = env.pool[index];
+            index++;
+            fixed_job(array, AOP_MUL, EW_8, sgn[0], 1'b0, high[0], va, vb, vd);
+            vd = env.pool[index];
+            index++;
+            for (int n = 0; n < 6; n++)
+              fixed_job(array, AOP_MAC, EW_16, sgn[0], 1'b0, high[0], va, vb, vd);
+          end
+    while (!env.idle())
+      @(posedge core_clk);
+    wait_cycles(14);
+  endtask
+
   initial begin
     int limit;
     limit = 20000;
@@ -1124,6 +1319,17 @@ module valu_lane_tb;
         env.mode = valu_lane_env::MODE_RANDOM;
         fill_pool();
         same_cycle_cases();
+        env.meet_pct = 70;
+        run_traffic(500);
+        env.mode = valu_lane_env::MODE_PAIRS;
+        run_traffic(300);
+        for (int k = 0; k < 4; k++)
+          if (env.bypass_slot[k] == 0 || env.bypass_store[k] == 0)
+            env.fail($sformatf("no operand or store read met a write of kind %0d", k));
+      end
+      "saturate": begin
+        env.mode = valu_lane_env::MODE_RANDOM;
+        saturation_cases();
       end
       "reset": begin
         env.mode = valu_lane_env::MODE_RANDOM;
@@ -1142,6 +1348,9 @@ module valu_lane_tb;
     $display("test %s: %0d fires, %0d write reports, %0d store lines and %0d partials checked, %0d unchecked",
              test_name, env.fires, env.wbk_checked, env.std_checked, env.rdp_checked,
              env.unchecked);
+    $display("reads meeting a write of their entry (load, array, part, pair): operand slots %0d %0d %0d %0d, store reads %0d %0d %0d %0d",
+             env.bypass_slot[0], env.bypass_slot[1], env.bypass_slot[2], env.bypass_slot[3],
+             env.bypass_store[0], env.bypass_store[1], env.bypass_store[2], env.bypass_store[3]);
     $display("FIGURE cycles %0d", cycle);
     if (env.errors > 0) begin
       $display("BENCH FAIL %0d errors", env.errors);

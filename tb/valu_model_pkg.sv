@@ -401,6 +401,29 @@ package valu_model_pkg;
     endcase
   endfunction
 
+  // A grouped source may meet the destination range only at the same index.
+  function automatic bit group_overlap(logic [5:0] vd, logic [5:0] source, cfg_t cfg);
+    int distance;
+    int group;
+    group = 1 << cfg.group;
+    distance = (int'(source) - int'(vd) + 64) % 64;
+    return distance != 0 && (distance < group || distance > 64 - group);
+  endfunction
+
+  function automatic bit word_illegal(logic [63:0] word, cfg_t cfg);
+    logic [5:0] vd;
+    vd = word[OP_VD_LSB +: 6];
+    if (op_illegal(word_opcode(word), cfg))
+      return 1'b1;
+    case (word_opcode(word))
+      OPC_RED, OPC_LOAD, OPC_STORE:
+        return 1'b0;
+      default:
+        return group_overlap(vd, word[OP_VA_LSB +: 6], cfg) ||
+               group_overlap(vd, word[OP_VB_LSB +: 6], cfg);
+    endcase
+  endfunction
+
   function automatic logic [63:0] make_op(logic [1:0] thread, logic [4:0] opcode, logic [5:0] vd,
                                           logic [5:0] va, logic [5:0] vb, logic [7:0] tag);
     logic [63:0] word;
@@ -753,7 +776,8 @@ package valu_model_pkg;
       endcase
     endfunction
 
-    // an accepted word, with the latency limit the stimulus gave it
+    // An accepted word, with the latency limit the stimulus gave it. A limit
+    // with bit 7 set bounds the cycles since the previous completion instead.
     function void accept_word(logic [63:0] word, logic [7:0] limit);
       pending_t entry;
       logic [4:0] opcode;
@@ -789,6 +813,7 @@ package valu_model_pkg;
       logic [4:0] opcode;
       logic [3:0] expected;
       int latency;
+      int previous_edge;
       if (pending.size() == 0) begin
         fail($sformatf("completion with nothing pending: thread %0d tag %0d status %0d",
                        thread, tag, status));
@@ -796,12 +821,13 @@ package valu_model_pkg;
       end
       entry = pending.pop_front();
       completions++;
+      previous_edge = last_cmp_edge;
       last_cmp_edge = core_edge;
       opcode = word_opcode(entry.word);
       if (thread !== word_thread(entry.word) || tag !== word_tag(entry.word))
         fail($sformatf("completion order: expected thread %0d tag %0d, seen thread %0d tag %0d",
                        word_thread(entry.word), word_tag(entry.word), thread, tag));
-      if (op_illegal(opcode, entry.cfg))
+      if (word_illegal(entry.word, entry.cfg))
         expected = STATUS_ILLEGAL;
       else if (entry.abort)
         expected = STATUS_ABORT;
@@ -821,7 +847,13 @@ package valu_model_pkg;
       if (status == STATUS_DONE)
         apply_effect(entry, 1'b0);
       latency = core_edge - int'(entry.accept_edge);
-      if (entry.limit != 0) begin
+      if (entry.limit[7]) begin
+        latency_checked++;
+        if (core_edge - previous_edge > int'(entry.limit[6:0]))
+          fail($sformatf("opcode %h tag %0d completed %0d cycles after the one before it, limit %0d",
+                         opcode, word_tag(entry.word), core_edge - previous_edge,
+                         entry.limit[6:0]));
+      end else if (entry.limit != 0) begin
         latency_checked++;
         if (opcode >= OPC_FADD && opcode <= OPC_FMUL) begin
           if (latency > latency_max_fp32)
@@ -873,7 +905,7 @@ package valu_model_pkg;
       while (pending.size() > 0) begin
         entry = pending.pop_front();
         opcode = word_opcode(entry.word);
-        if (op_illegal(opcode, entry.cfg))
+        if (word_illegal(entry.word, entry.cfg))
           continue;
         if ((opcode == OPC_LOAD || opcode == OPC_STORE) && entry.abort)
           continue;

@@ -1,4 +1,8 @@
 rtl/valu_pkg.sv
+-y rtl/common
+-y rtl/lane
+-y rtl/top
++libext+.sv
 rtl/common/valu_clock_gate.sv
 rtl/common/valu_reset_sync.sv
 rtl/common/valu_sync.sv

@@ -20,6 +20,8 @@ class valu_top_stimulus;
   cfg_t gen_cfg [THREADS];
   bit gen_init [THREADS][64];
   bit gen_abort = 1'b1;
+  int last_written [THREADS] = '{0, 0, 0, 0};
+  int last_read [THREADS] = '{0, 0, 0, 0};
   logic [7:0] tag_count = '0;
   line_t last_line = '0;
   logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
@@ -88,19 +90,27 @@ class valu_top_stimulus;
                                   int limit = 0);
     int group;
     bit sources_init;
-    push_word(make_op(thread[1:0], opcode, vd[5:0], va[5:0], vb[5:0], next_tag()), 8'(limit));
-    if (op_illegal(opcode, gen_cfg[thread]))
+    logic [63:0] word;
+    word = make_op(thread[1:0], opcode, vd[5:0], va[5:0], vb[5:0], next_tag());
+    push_word(word, 8'(limit));
+    if (word_illegal(word, gen_cfg[thread]))
       return;
     group = 1 << gen_cfg[thread].group;
     case (opcode)
-      OPC_ADD, OPC_SUB, OPC_MULL, OPC_MULH, OPC_MACL, OPC_MACH, OPC_FADD, OPC_FSUB, OPC_FMUL:
+      OPC_ADD, OPC_SUB, OPC_MULL, OPC_MULH, OPC_MACL, OPC_MACH, OPC_FADD, OPC_FSUB, OPC_FMUL: begin
         for (int i = 0; i < group; i++) begin
           sources_init = gen_init[thread][(va + i) % 64] && gen_init[thread][(vb + i) % 64];
           if (opcode == OPC_MACL || opcode == OPC_MACH)
             sources_init = sources_init && gen_init[thread][(vd + i) % 64];
           gen_init[thread][(vd + i) % 64] = sources_init;
         end
-      default: ;
+        last_written[thread] = vd % 64;
+        last_read[thread] = va % 64;
+      end
+      OPC_LOAD:
+        last_written[thread] = vd % 64;
+      default:
+        last_read[thread] = va % 64;
     endcase
   endfunction
 
@@ -248,16 +258,25 @@ class valu_top_stimulus;
     send_op(thread, opcode, vd, va, vb);
   endfunction
 
-  function void random_arith(int thread, logic [4:0] opcode, int repeats);
+  // An arithmetic operation with legal ranges. A register given as 0 to 63
+  // is kept, the others are drawn, and some operations work in place.
+  function void random_arith(int thread, logic [4:0] opcode, int repeats, int keep_vd = -1,
+                             int keep_va = -1, int keep_vb = -1);
     int group;
     int vd;
     int va;
     int vb;
     group = 1 << gen_cfg[thread].group;
     for (int attempt = 0; attempt < 50; attempt++) begin
-      vd = pick_reg();
-      va = pick_reg();
+      vd = keep_vd >= 0 ? keep_vd : pick_reg();
+      va = keep_va >= 0 ? keep_va : pick_reg();
       vb = chance(15) ? va : pick_reg();
+      if (keep_vb >= 0)
+        vb = keep_vb;
+      if (keep_va < 0 && keep_vd >= 0 && chance(10))
+        va = vd;
+      if (keep_vd < 0 && chance(10))
+        vd = va;
       if (ranges_ok(vd, va, vb, group))
         break;
     end
@@ -279,6 +298,71 @@ class valu_top_stimulus;
     end
   endfunction
 
+  function logic [4:0] random_opcode();
+    logic [4:0] codes [9];
+    codes = '{OPC_ADD, OPC_SUB, OPC_MULL, OPC_MULH, OPC_MACL, OPC_MACH, OPC_FADD, OPC_FSUB,
+              OPC_FMUL};
+    return codes[rnd_range(0, 8)];
+  endfunction
+
+  // An operation that depends on the thread's last ones: a reader right
+  // after a writer, a second writer, a writer of a register just read, and
+  // LOADs in each of these places.
+  function void dependent_op(int thread);
+    int written;
+    int read;
+    logic [4:0] opcode;
+    written = last_written[thread];
+    read = last_read[thread];
+    opcode = random_opcode();
+    if (gen_cfg[thread].ew == EW_64 && (opcode == OPC_MULL || opcode == OPC_MULH))
+      opcode = OPC_ADD;
+    case (rnd_range(0, 8))
+      0: random_arith(thread, opcode, 1, -1, written, -1);
+      1: random_arith(thread, opcode, 1, -1, -1, written);
+      2: random_arith(thread, opcode, 1, written, -1, -1);
+      3: random_arith(thread, opcode, 1, read, -1, -1);
+      4: load_random(thread, written);
+      5: load_random(thread, read);
+      6: begin
+        load_random(thread, written);
+        random_arith(thread, opcode, 1, -1, written, -1);
+      end
+      7: begin
+        load_random(thread, written);
+        if (chance(50))
+          store(thread, written);
+        else
+          send_op(thread, OPC_RED, 0, written, 0);
+      end
+      default: begin
+        if (gen_init[thread][written])
+          store(thread, written);
+        random_arith(thread, opcode, 1, written, -1, -1);
+      end
+    endcase
+  endfunction
+
+  // A grouped operation whose source range meets the destination range at
+  // another index, which completes with status 2 and writes nothing.
+  function void overlap_op(int thread);
+    int group;
+    int vd;
+    int distance;
+    logic [4:0] opcode;
+    if (gen_cfg[thread].group == 0)
+      send_cfg(thread, gen_cfg[thread].ew, gen_cfg[thread].sgn, 2'(rnd_range(1, 3)),
+               gen_cfg[thread].sat, gen_cfg[thread].redkind);
+    group = 1 << gen_cfg[thread].group;
+    vd = pick_reg();
+    distance = chance(50) ? rnd_range(1, group - 1) : 64 - rnd_range(1, group - 1);
+    opcode = random_opcode();
+    if (chance(50))
+      send_op(thread, opcode, vd, (vd + distance) % 64, pick_reg());
+    else
+      send_op(thread, opcode, vd, chance(50) ? vd : pick_reg(), (vd + distance) % 64);
+  endfunction
+
   function void random_op();
     int thread;
     int kind;
@@ -288,24 +372,28 @@ class valu_top_stimulus;
                       5'h16, 5'h17, 5'h18, 5'h19, 5'h1A, 5'h1B, 5'h1C, 5'h1D, 5'h1E, 5'h1F};
     thread = rnd_range(0, 3);
     kind = rnd_range(0, 99);
-    if (kind < 6) begin
+    if (kind < 5) begin
       random_cfg(thread);
-    end else if (kind < 8) begin
+    end else if (kind < 7) begin
       random_registers(illegal_codes[rnd_range(0, 19)], thread);
-    end else if (kind < 9) begin
+    end else if (kind < 8) begin
       send_cfg(thread, EW_64, chance(50), gen_cfg[thread].group, 1'b0, RED_SUM);
       random_registers(chance(50) ? OPC_MULL : OPC_MULH, thread);
-    end else if (kind < 18) begin
+    end else if (kind < 10) begin
+      overlap_op(thread);
+    end else if (kind < 30) begin
+      dependent_op(thread);
+    end else if (kind < 37) begin
       load_random(thread, pick_reg());
-    end else if (kind < 27) begin
+    end else if (kind < 44) begin
       store(thread, pick_init_reg(thread));
-    end else if (kind < 33) begin
+    end else if (kind < 49) begin
       send_op(thread, OPC_RED, 0, pick_init_reg(thread), 0);
-    end else if (kind < 55) begin
+    end else if (kind < 64) begin
       random_arith(thread, chance(50) ? OPC_ADD : OPC_SUB, 1);
-    end else if (kind < 67) begin
+    end else if (kind < 73) begin
       random_arith(thread, chance(50) ? OPC_MULL : OPC_MULH, 1);
-    end else if (kind < 82) begin
+    end else if (kind < 86) begin
       random_arith(thread, OPC_MACL, chance(50) ? rnd_range(2, 6) : 1);
     end else begin
       case (rnd_range(0, 2))
@@ -913,6 +1001,8 @@ module valu_top_tb;
   endtask
 
   task automatic test_directed();
+    line_t line0;
+    line_t line1;
     power_up(12, 14);
     restart(0);
     wait_cycles(4);
@@ -1129,6 +1219,129 @@ module valu_top_tb;
     stim.send_op(3, OPC_MULH, 4, 2, 3);
     stim.store(3, 1);
     stim.store(3, 4);
+    wait_idle();
+
+    // saturating adds and subtracts on the limits of every width, on both
+    // arrays
+    stim.load_fill(2, 1, 32'h8000_8000);
+    stim.load_fill(2, 2, 32'h7FFF_7FFF);
+    stim.load_fill(2, 5, 32'h8080_8080);
+    stim.load_fill(2, 6, 32'h7F7F_7F7F);
+    stim.load_fill(2, 9, 32'h8000_0000);
+    stim.load_fill(2, 10, 32'h7FFF_FFFF);
+    for (int ew = 0; ew < 4; ew++)
+      for (int sgn = 0; sgn < 2; sgn++) begin
+        stim.send_cfg(2, 2'(ew), sgn[0], 2'd1, 1'b1, RED_SUM);
+        stim.send_op(2, OPC_ADD, 12, 1, 5);
+        stim.send_op(2, OPC_SUB, 14, 1, 5);
+        stim.send_op(2, OPC_SUB, 16, 5, 1);
+        stim.send_op(2, OPC_ADD, 18, 5, 5);
+        stim.send_op(2, OPC_ADD, 20, 9, 9);
+        stim.send_op(2, OPC_SUB, 22, 9, 1);
+        for (int r = 12; r < 24; r++)
+          stim.store(2, r);
+      end
+    wait_idle();
+
+    // Writes of different latencies to one bank in close succession, from
+    // four threads, so that the bank reservations must delay some of them.
+    stim.send_cfg(0, EW_64, 1'b0, 2'd0, 1'b0, RED_SUM);
+    stim.send_cfg(1, EW_32, 1'b1, 2'd0, 1'b0, RED_SUM);
+    stim.send_cfg(2, EW_8, 1'b0, 2'd0, 1'b1, RED_SUM);
+    stim.send_cfg(3, EW_16, 1'b1, 2'd0, 1'b0, RED_SUM);
+    for (int t = 0; t < THREADS; t++)
+      for (int r = 1; r < 4; r++)
+        stim.ensure_init(t, r);
+    wait_idle();
+    for (int n = 0; n < 8; n++) begin
+      stim.send_op(3, OPC_FMUL, 4 * n, 1, 2);
+      stim.send_op(0, OPC_ADD, 4 * n, 2, 3);
+      stim.send_op(1, OPC_MULL, 4 * n, 3, 1);
+      stim.load_random(2, 4 * n);
+      stim.send_op(1, OPC_SUB, 4 * n + 32, 1, 2);
+      stim.send_op(2, OPC_ADD, 4 * n + 32, 3, 3);
+      stim.send_op(3, OPC_MULL, 4 * n + 32, 2, 3);
+      stim.load_random(0, 4 * n + 32);
+    end
+    for (int t = 0; t < THREADS; t++)
+      for (int n = 0; n < 16; n++)
+        stim.store(t, 4 * n);
+    wait_idle();
+
+    // A short write to vd and vd + 1 behind a long one to vd + 1 alone must
+    // wait for it, and so must a read of vd + 1.
+    stim.send_cfg(1, EW_8, 1'b0, 2'd0, 1'b0, RED_SUM);
+    for (int r = 0; r < 12; r++)
+      stim.ensure_init(1, r);
+    wait_idle();
+    for (int n = 0; n < 4; n++) begin
+      stim.send_cfg(1, EW_8, 1'b0, 2'd0, 1'b0, RED_SUM);
+      stim.send_op(1, n % 2 == 0 ? OPC_FMUL : OPC_FADD, 2 * n + 1, 9, 10);
+      stim.send_cfg(1, EW_8, 1'b1, 2'd1, 1'b0, RED_SUM);
+      stim.send_op(1, n < 2 ? OPC_ADD : OPC_MACL, 2 * n, 8, 10);
+      stim.store(1, 2 * n);
+      stim.store(1, 2 * n + 1);
+    end
+    stim.send_cfg(1, EW_8, 1'b0, 2'd0, 1'b0, RED_SUM);
+    stim.send_op(1, OPC_FMUL, 11, 9, 10);
+    stim.send_cfg(1, EW_8, 1'b1, 2'd1, 1'b0, RED_SUM);
+    stim.send_op(1, OPC_ADD, 0, 10, 8);
+    stim.send_op(1, OPC_SUB, 2, 8, 10);
+    for (int r = 0; r < 12; r++)
+      stim.store(1, r);
+    wait_idle();
+
+    // A LOAD to the bank of an FP32 result, issued 4 to 12 cycles after the
+    // FP32 operation, must not start while its two writes would meet an
+    // array write. Its lines are in the buffer beforehand.
+    stim.send_cfg(0, EW_8, 1'b0, 2'd0, 1'b0, RED_SUM);
+    for (int r = 0; r < 16; r++)
+      stim.ensure_init(0, r);
+    for (int spacers = 0; spacers < 9; spacers++) begin
+      wait_idle();
+      line0 = stim.rand_line();
+      line1 = stim.rand_line();
+      stim.l2_queue.push_back(line0);
+      stim.l2_queue.push_back(line1);
+      wait_cycles(30);
+      stim.send_op(0, OPC_FADD, 16, 1, 2);
+      for (int n = 0; n < spacers; n++)
+        stim.send_op(0, OPC_ADD, 5 + n + n / 3, 1, 2);
+      stim.send_op(0, OPC_LOAD, 20, 0, 0);
+      stim.gen_init[0][20] = 1'b1;
+      stim.store(0, 16);
+      stim.store(0, 20);
+    end
+    for (int r = 5; r < 16; r++)
+      stim.store(0, r);
+    wait_idle();
+
+    // overlapping ranges at the edges of the rule; RED, LOAD and STORE
+    // ignore G
+    for (int r = 0; r < 64; r++)
+      stim.ensure_init(3, r);
+    stim.send_cfg(3, EW_32, 1'b0, 2'd1, 1'b0, RED_SUM);
+    stim.send_op(3, OPC_ADD, 1, 0, 4);
+    stim.send_op(3, OPC_ADD, 0, 0, 4);
+    stim.send_op(3, OPC_SUB, 4, 8, 5);
+    stim.send_op(3, OPC_MACL, 11, 10, 20);
+    stim.send_cfg(3, EW_32, 1'b0, 2'd3, 1'b0, RED_SUM);
+    stim.send_op(3, OPC_ADD, 60, 3, 3);
+    stim.send_op(3, OPC_ADD, 3, 60, 60);
+    stim.send_op(3, OPC_FADD, 0, 56, 8);
+    stim.send_op(3, OPC_SUB, 8, 0, 16);
+    stim.send_op(3, OPC_MULL, 24, 24, 31);
+    stim.send_op(3, OPC_MULL, 32, 32, 40);
+    stim.send_op(3, OPC_RED, 5, 6, 0);
+    line0 = stim.rand_line();
+    line1 = stim.rand_line();
+    stim.l2_queue.push_back(line0);
+    stim.l2_queue.push_back(line1);
+    stim.send_op(3, OPC_LOAD, 7, 8, 8);
+    stim.gen_init[3][7] = 1'b1;
+    stim.send_op(3, OPC_STORE, 8, 9, 9);
+    for (int r = 0; r < 64; r++)
+      stim.store(3, r);
   endtask
 
   task automatic isolated(int thread, logic [4:0] opcode, int vd, int va, int vb, int limit);
@@ -1140,6 +1353,7 @@ module valu_top_tb;
   task automatic test_latency();
     int int8_limit;
     int fp32_limit;
+    int source;
     int8_limit = 13;
     fp32_limit = 17 + 3;
     power_up(14, 12);
@@ -1164,6 +1378,25 @@ module valu_top_tb;
       for (int r = 8; r < 18; r++)
         stim.store(t, r);
     end
+    wait_idle();
+
+    // An independent MAC right behind an FP32 operation waits only for a
+    // free write slot, so it completes at most two cycles after it. The FP32
+    // destination walks through the block of eight above the MAC's vd, for
+    // every block.
+    stim.send_cfg(0, EW_8, 1'b1, 2'd0, 1'b0, RED_SUM);
+    for (int r = 0; r < 64; r++)
+      stim.ensure_init(0, r);
+    for (int block = 0; block < 8; block++) begin
+      source = 8 * ((block + 4) % 8);
+      for (int r = 0; r < 8; r++) begin
+        wait_idle();
+        stim.send_op(0, OPC_FMUL, 8 * ((block + 1) % 8) + r, source + 1, source + 2);
+        stim.send_op(0, OPC_MACL, 8 * block, source + 3, source + 5, 8'h82);
+      end
+    end
+    for (int r = 0; r < 64; r++)
+      stim.store(0, r);
     wait_idle();
     $display("latency: %0d operations checked, longest int8 %0d cycles (limit %0d), longest FP32 %0d cycles (limit %0d)",
              model.latency_checked, model.latency_max_int8, int8_limit, model.latency_max_fp32, fp32_limit);
@@ -1203,6 +1436,8 @@ module valu_top_tb;
     line_t line0;
     line_t line1;
     int start;
+    int before_restart;
+    int completions;
     st_ready_pct = 60;
     ld_gap_pct = 20;
     power_up(10, 16);
@@ -1238,6 +1473,27 @@ module valu_top_tb;
     stim.store(2, 6);
     random_traffic(150);
     stim.store_some(12);
+    wait_idle();
+
+    // A second memory reset, with the restart sent while it is still
+    // asserted. The restart must wait at issue, so the STORE and the LOAD
+    // behind it complete with status 0 and their lines are not lost.
+    random_traffic(40);
+    reset_assert(1'b0, 1'b1);
+    wait_cycles(12);
+    before_restart = model.pending.size() + stim.op_queue.size() + int'(op_valid);
+    completions = model.completions;
+    stim.send_restart(1);
+    stim.store(1, stim.pick_init_reg(1));
+    stim.load_random(1, 9);
+    stim.send_op(1, OPC_RED, 0, 9, 0);
+    stim.store(1, 9);
+    wait_cycles(30);
+    if (model.completions - completions > before_restart)
+      model.fail("an operation behind the restart completed during the memory reset");
+    reset_release(1'b0, 1'b1);
+    random_traffic(60);
+    stim.store_some(8);
   endtask
 
   task automatic test_powerup();
