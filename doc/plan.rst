@@ -325,23 +325,35 @@ cells that one sign-off run can take. One array a lane would give about
 Floorplan
 ---------
 
-The lane is a rectangle cut into four vertical bit slices of equal width. Each
-slice starts with a column of its four register-file macros (banks 0 to 3 from
-the bottom, 4 x 28 um = 112 um), flush with the slice's west side and mirrored
-so that the macro pins face east into the slice's datapath. East of the column
-lie the slice's operand slots, write-back and its four cells of each array.
-The 256-bit read and write buses therefore stay inside their slice, and only
-carries, the FP32 significand and wide-multiply operands cross slices. Along
-the north edge runs an interface band of 12 um that holds the boundary
-registers, and every lane signal pin sits on that edge on M5, each slice's
-quarter of ``ldw_data`` and ``std_data`` above the slice and the control
-ports in the middle.
+The lane is a rectangle cut into four vertical bit slices of equal width.
+Slice s owns bits 64s to 64s+63 of every bank and cells 4s to 4s+3 of each
+array, and it has a column of its four register-file macros (banks 0 to 3
+from the bottom). The columns of the two west slices stand flush with the
+slice's west side, mirrored so that the macro pins face east into the slice's
+datapath. The columns of the two east slices stand flush with the slice's
+east side, unmirrored, so that their pins face west into theirs. The banks of
+a column stand 8 um apart. Along the north edge runs an interface band of
+12 um that holds the boundary registers, and every lane signal pin sits on
+that edge on M5, each slice's quarter of ``ldw_data`` and ``std_data`` above
+the slice and the control ports in the middle.
+
+The macros block M1 to M4, so a column leaves only M6 to the wires that
+cross it, and the placed lane has about 2,400 nets across each column inside
+the lane. With every column on its slice's west side, three columns stand
+inside the lane. Global routing then found 4,951 nets to carry across the
+middle slices where it counted 3,744 tracks (run r03), and still overflowed
+by 11,683 tracks with 8 um between the banks (run r05). With the east columns
+on the east side, only two columns stand inside and the middle of the lane,
+under the control pins and the issue logic, is free. Channels of 2.88 um
+left 5,969 tracks of overflow there (run r04), and channels of 8 um left 366,
+in small spots away from the columns (run r06).
 
 The lane's size follows from its cell area. At 66% utilization of the area
-that the macro columns and their 2 um halos leave free, 11,700 um2 of cells
-(run r01) need 17,700 um2, and the columns take another 4,200 um2, so the lane
-is 140.0 x 133.9 um (a column of 112 um, the 12 um band and rows above and
-below). That agrees with the plan's estimate of 140 x 135 um.
+that the macro columns with their 2 um halos and channels leave free, the
+8,852 um2 of the scan netlist's cells need 13,412 um2, and the columns take
+6,547 um2. At the plan's aspect the column of 136 um and the 12 um band set
+the height, so the lane is 133.056 x 150.120 um (run r06). That is 4% larger
+than the plan's estimate of 140 x 135 um, which had no channels.
 
 The top places the lanes two by two about a horizontal spine. ``u_lane_0``
 (south-west) and ``u_lane_1`` (south-east) are placed R0, and ``u_lane_2``

@@ -226,13 +226,17 @@ proc pin_side {inst} {
 # orientation
 set problems {}
 if {$level eq "valu_lane"} {
+  # west half's columns face east into their slice, east half's face west
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
   foreach inst $macros {
+    set box [$inst getBBox]
+    set facing [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "east" : "west"}]
     set side [pin_side $inst]
-    if {$side ne $settings(macro_pin_edge)} {
-      lappend problems "[$inst getName] [$inst getOrient], pins $side"
+    if {$side ne $facing} {
+      lappend problems "[$inst getName] [$inst getOrient], pins $side, slice to the $facing"
     }
   }
-  set detail "[llength $macros] register files with pins facing $settings(macro_pin_edge)"
+  set detail "[llength $macros] register files with pins facing their slice"
 } else {
   set middle [expr {([$die yMin] + [$die yMax]) / 2}]
   foreach inst $blocks {

@@ -23,12 +23,17 @@ foreach inst [$block getInsts] {
 set macro_w [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set macro_h [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
 set rows_per_column [expr {[llength $macros] / $settings(slices)}]
-set macro_pitch [expr {ceil($macro_h / 0.048 - 1e-9) * 0.048}]
+# Banks stand apart by a routing channel, because the macros block M1 to M4
+# and a column would leave only M6 for the wires that cross it.
+set macro_pitch [expr {ceil(($macro_h + $settings(bank_channel)) / 0.048 - 1e-9) * 0.048}]
 set column_h [expr {($rows_per_column - 1) * $macro_pitch + $macro_h}]
 
-# Every column loses its own width and a halo on each side but the die edge.
+# Every column loses its own width and a halo on each side but the die
+# edge. Rows in the channels between banks, clear of the halos, hold cells.
 set halo $settings(macro_halo)
-set keepout_area [expr {$settings(slices) * ($macro_w + 2 * $halo) * ($column_h + $halo) - $halo * ($column_h + $halo)}]
+set edge_columns [expr {$settings(macro_side,east) eq "east" ? 2 : 1}]
+set column_keepout_h [expr {$column_h + $halo - ($rows_per_column - 1) * max(0.0, $macro_pitch - $macro_h - 2 * $halo)}]
+set keepout_area [expr {($settings(slices) * ($macro_w + 2 * $halo) - $edge_columns * $halo) * $column_keepout_h}]
 set die_area [expr {$cell_area / $settings(utilization) + $keepout_area}]
 
 # Width rounds to four slices of whole M5 pitches and sites (0.432 um).
@@ -43,16 +48,24 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
 make_tracks
 
 # register-file columns
-# Each macro starts on a whole M4 pitch (0.048 um), so its pins meet the
-# tracks. That leaves 0.032 um between macros.
+# The west slices' columns stand on their west edge and the east slices' on
+# their east edge, pins facing the slice. The middle of the lane, under the
+# control pins, then holds the issue logic with no column across its wires
+# to the slices. Each macro starts on a whole M4 pitch (0.048 um), so its
+# pins meet the tracks.
 foreach inst $macros {
   if {![regexp {bank\D*(\d+)\D+slice\D*(\d+)} [$inst getName] -> bank slice]} {
     error "lane floorplan: no bank and slice in [$inst getName]"
   }
   set y [expr {$bank * $macro_pitch}]
-  place_macro -macro_name [$inst getName] \
-    -location [list [expr {$slice * $slice_w}] $y] \
-    -orientation $settings(macro_orient) -exact
+  if {$slice < $settings(slices) / 2 || $settings(macro_side,east) eq "west"} {
+    set x [expr {$slice * $slice_w}]
+    set orient $settings(macro_orient,west)
+  } else {
+    set x [expr {($slice + 1) * $slice_w - $macro_w}]
+    set orient $settings(macro_orient,east)
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
