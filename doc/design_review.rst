@@ -1,15 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and read only the requirements and the plan. Each worked concrete cases
-through it. A second reading of the plan followed with five more cases (rows
-12 to 16). The fixes for rows 13 and 14 moved every lane resource under the
-sequencer's control, which changed the architecture, so the specification
-was reviewed again in the same way (rows 17 to 27). The table keeps every finding, the fix that is now in the plan and
-the specification (``doc/plan.rst``, ``doc/interface.rst``), and the bench run
-or flow run that covers it. Bench runs are named by their plusargs
-(``tb/README.rst``).
+The design review took the requirements and the plan alone, before design
+work, and worked concrete cases through them. A second reading of the plan
+followed with five more cases (rows 12 to 16). The fixes for rows 13 and 14
+moved every lane resource under the sequencer's control, which changed the
+architecture, so the specification was worked through again for cases of the
+same kind (rows 17 to 27). The table keeps every finding, the fix that is
+now in the plan and the specification (``doc/plan.rst``,
+``doc/interface.rst``), and the bench run or flow run that covers it. Bench
+runs are named by their plusargs (``tb/README.rst``).
 
 .. list-table::
    :header-rows: 1

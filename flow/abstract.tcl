@@ -1,26 +1,30 @@
-# Lane abstract and slow-corner timing view, from the placed lane, for the top
+# Abstract and timing view of a routed level for the level above, one corner
+# a session: with several corners loaded, the fast view would take the slow
+# clock-to-output and hide hold misses at the top.
 set level $env(LEVEL)
 set build $env(BUILD)
+set corner $env(CORNER)
 source $env(TECH)/tech.tcl
 source flow/settings/$level.tcl
 set_thread_count $env(THREADS)
 
-read_db $build/4_place.odb
-source flow/read_libs.tcl
-# The timing model would count each port's driving cell into every arc, so
-# the view is written from a copy of the constraints without them.
-set source [open $build/1_synth.sdc]
-set copy [open $build/abstract.sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match *set_driving_cell* $line]} {
-    puts $copy $line
-  }
+read_db $build/6_final.odb
+foreach lib $tech(libs,$corner) {
+  read_liberty $lib
 }
-close $source
-close $copy
-read_sdc $build/abstract.sdc
-source $env(TECH)/rc.tcl
-estimate_parasitics -placement
+if {[lsearch $tech(libs,$corner) $tech(macro_lib)] < 0} {
+  read_liberty $tech(macro_lib)
+}
 
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
-write_timing_model -library_name ${level}_slow $build/${level}_slow.lib
+# The SDC leaves out its drivers under valu_views, because the model would
+# count the clock port's driver into every arc.
+set valu_views 1
+set ::clock_tree_built 1
+read_sdc $build/1_synth.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $tech(rcx_rules)
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_factor $settings(abstract,bloat_factor) $build/$level.lef
+}
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

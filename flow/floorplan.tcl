@@ -23,6 +23,12 @@ link_design $level
 read_sdc $build/1_synth.sdc
 source $env(TECH)/rc.tcl
 
+# Worst endpoints for the stage margin check. The shift enable is held at 0,
+# since without its tree its many loads would fill the list.
+source scripts/endpoints.tcl
+set_case_analysis 0 [get_ports scan_en]
+write_endpoints $build/synth.endpoints
+
 # The scan flops are swapped in before the die is sized, because SDFH is a
 # quarter larger than DFFHQN and the utilization must count it.
 source flow/scan_swap.tcl
@@ -41,5 +47,7 @@ tapcell \
   -row_min_width 14
 
 report_design_area
+write_endpoints $build/floorplan.endpoints
+unset_case_analysis [get_ports scan_en]
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def

@@ -75,6 +75,8 @@ foreach inst [$block getInsts] {
 
 # placed timing at the slow corner
 estimate_parasitics -placement
+source scripts/endpoints.tcl
+write_endpoints $build/place.endpoints
 set report [open $build/4_place.rpt w]
 puts $report "Placed timing of $level, slow corner, estimated parasitics"
 puts $report ""

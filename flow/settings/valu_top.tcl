@@ -39,3 +39,32 @@ set settings(power_density) 3.0
 set settings(feed_pitch) 50.0
 set settings(feed_current) 0.010
 set settings(supply) 0.7
+
+# clock tree
+set settings(cts,max_skew) 30
+set settings(cts,macro_buffer) BUFx12_ASAP7_75t_L
+set settings(cts,macro_buffer_delay) 35
+set settings(cts,macro_lead) 80
+set settings(cts,macro_reach) 80
+set settings(cts,macro_tries) 10
+set settings(cts,hold_margin) 8
+
+# global route
+set settings(grt,clock_min_layer) M4
+set settings(grt,tracks) {M4 0.051 0.048 0.012 0.048}
+set settings(grt,adjustment) {M2 0.5 M3 0.3 M4-M7 0.2}
+set settings(grt,hold_margin) 5
+
+# detailed route
+set settings(route,end_iteration) 64
+
+# ECO on the routed database
+set settings(eco,setup_margin) 20
+set settings(eco,hold_margin) 5
+
+# finish
+set settings(finish,cell_gds) [list $tech(platform)/gds/asap7sc7p5t_28_L_220121a.gds $tech(platform)/gds/asap7sc7p5t_28_SL_220121a.gds]
+set settings(finish,allow_empty) {fake.*}
+
+# abstract
+set settings(abstract,bloat_factor) 10

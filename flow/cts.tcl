@@ -1,0 +1,349 @@
+# Clock tree stage: trees, macro clock taps, timing repair at both corners
+set level $env(LEVEL)
+set build $env(BUILD)
+set lane_dir [file join [file dirname $build] valu_lane]
+source $env(TECH)/tech.tcl
+source flow/settings/$level.tcl
+source flow/settings/margins.tcl
+source flow/views.tcl
+set_thread_count $env(THREADS)
+
+read_db $build/4_place.odb
+views_read {slow fast}
+read_sdc $build/1_synth.sdc
+source $env(TECH)/rc.tcl
+set_wire_rc -clock -layer $tech(clock_layer)
+set_dont_use $tech(dont_use,layout)
+set_routing_layers -signal $settings(min_layer)-$settings(max_layer)
+set block [ord::get_db_block]
+
+# The shift-enable tree was held as built through placement. From here the
+# repairs may size its buffers, since its leaf nets reach past the slew limit
+# once routed.
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+  }
+}
+
+# The register-file macros need 50 ps of hold on every input. Their clock
+# pins are taken off the clock nets before the tree is built, and hung on it
+# afterwards through buffers of their own, on branches that arrive ahead of
+# the flops that drive them. Their inputs have setup to spare.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tech(macro)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend macro_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
+
+clock_tree_synthesis \
+  -buf_list $tech(cts_buffers) \
+  -root_buf $tech(cts_root_buffer) \
+  -max_skew $settings(cts,max_skew) \
+  -apply_ndr root_only
+
+# driver of a net, as an instance terminal
+proc cts_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Net one level up the tree, or NULL at the root. Only buffers, inverters
+# and clock gates count as tree cells, and a gate is followed on its clock
+# input, never on its enable.
+proc cts_parent {net} {
+  set driver [cts_driver $net]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inputs {}
+  set clock_input NULL
+  foreach iterm [[$driver getInst] getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$mterm getSigType] eq "CLOCK"} {
+      set clock_input [$iterm getNet]
+    } elseif {[$mterm getSigType] eq "SIGNAL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  if {$clock_input ne "NULL"} {
+    return $clock_input
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return NULL
+}
+
+# Root net above a tree net, and whether the way up passes buffers alone.
+# Macros are tapped only from such plain branches, never behind a clock gate
+# or an inverter.
+proc cts_root {net} {
+  global cts_roots
+  set name [$net getName]
+  if {[info exists cts_roots($name)]} {
+    return $cts_roots($name)
+  }
+  set parent [cts_parent $net]
+  if {$parent eq "NULL"} {
+    set result [list $name 1]
+  } else {
+    lassign [cts_root $parent] root plain
+    set master [[[cts_driver $net] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set result [list $root $plain]
+    } else {
+      set result [list $root 0]
+    }
+  }
+  set cts_roots($name) $result
+  return $result
+}
+
+# plain tree nets by root net, with the place of their driver
+set tree_nets {}
+foreach net [$block getNets] {
+  set driver [cts_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[$net getSigType] ne "CLOCK" && ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [cts_root $net] root plain
+  if {$plain} {
+    lassign [[$driver getInst] getLocation] x y
+    dict lappend tree_nets $root [list $x $y $net [[$driver getInst] getName]]
+  }
+}
+
+# The tree stands, so clock arrivals and port budgets follow it.
+set ::clock_tree_built 1
+
+# clock arrival at a pin, midway between early and late
+proc cts_arrival {corner clock pin} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 1 $pin
+  }
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+estimate_parasitics -placement
+
+# The clock pins of one macro on one clock share a buffer placed beside
+# them. Its input joins the plain tree net nearby whose arrival lies closest
+# to the flops' mean less the lead.
+set dbu [$block getDbUnitsPerMicron]
+set groups {}
+foreach entry $macro_pins {
+  lassign $entry iterm root
+  dict lappend groups [list $root [[$iterm getInst] getName]] $iterm
+}
+set buffer_master [[ord::get_db] findMaster $settings(cts,macro_buffer)]
+set halo [expr {round($settings(macro_halo) * $dbu)}]
+set flop_mean {}
+set count 0
+dict for {key iterms} $groups {
+  lassign $key root
+  set macro_box [[[lindex $iterms 0] getInst] getBBox]
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x_sum / [llength $iterms]}]
+  set y [expr {$y_sum / [llength $iterms]}]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set x [expr {max(0, [$macro_box xMin] - $halo - [$buffer_master getWidth])}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+
+  if {![dict exists $flop_mean $root]} {
+    dict set flop_mean $root [mean_clock_arrival $root slow]
+  }
+  set target [expr {[dict get $flop_mean $root] - $settings(cts,macro_lead)}]
+
+  # tree nets within reach, ranked by the arrival they promise
+  set ranked {}
+  set reach $settings(cts,macro_reach)
+  while {![llength $ranked]} {
+    foreach candidate [dict get $tree_nets $root] {
+      lassign $candidate cx cy net name
+      set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set arrival [cts_arrival slow $root [get_pins $name/Y]]
+      if {$arrival ne ""} {
+        set cost [expr {abs($arrival + $settings(cts,macro_buffer_delay) - $target) + 0.5 * $distance}]
+        lappend ranked [list $cost $net]
+      }
+    }
+    set reach [expr {2 * $reach}]
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$settings(cts,macro_tries) - 1}]]
+
+  # The buffer and its net take different names, because a netlist reader
+  # refuses a cell and a wire of one name.
+  set name macro_clock_[incr count]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set clock_net [odb::dbNet_create $block $name]
+  $clock_net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $clock_net
+  foreach iterm $iterms {
+    $iterm connect $clock_net
+  }
+
+  # The best few are tried in place, and the one whose macro pins come
+  # closest to the target is kept.
+  set pin [get_pins [[[lindex $iterms 0] getInst] getName]/[[[lindex $iterms 0] getMTerm] getName]]
+  set best ""
+  set best_error 1e30
+  foreach entry $ranked {
+    set net [lindex $entry 1]
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set arrival [cts_arrival slow $root $pin]
+    if {$arrival ne "" && abs($arrival - $target) < $best_error} {
+      set best_error [expr {abs($arrival - $target)}]
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  [$buffer findITerm A] connect $best
+  puts [format "cts: %s at %.2f %.2f from %s, %d macro pins at %.1f ps, flops at %.1f ps" $name \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$best getName] [llength $iterms] \
+    $best_arrival [dict get $flop_mean $root]]
+}
+global_connect
+detailed_placement
+
+read_sdc $build/1_synth.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+with_output_to_variable before_repair {
+  puts [views_table {slow fast}]
+}
+
+# repair at both corners
+repair_timing -setup -setup_margin $margin(cts)
+unset_dont_use $tech(hold_cells)
+repair_timing -hold -hold_margin $settings(cts,hold_margin)
+set_dont_use $tech(dont_use,layout)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+source scripts/endpoints.tcl
+write_endpoints $build/cts.endpoints
+
+write_db $build/5_cts.odb
+write_def $build/5_cts.def
+
+# latency of flops and macro clock pins, per corner and clock root
+set flop_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      dict lappend flop_pins [lindex [cts_root [$iterm getNet]] 0] \
+        [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+
+set lines {}
+foreach corner {slow fast} {
+  dict for {root pins} $flop_pins {
+    if {[lsearch -exact [lmap clock [all_clocks] {get_name $clock}] $root] < 0} {
+      continue
+    }
+    set times {}
+    foreach pin $pins {
+      set arrival [cts_arrival $corner $root $pin]
+      if {$arrival ne ""} {
+        lappend times $arrival
+      }
+    }
+    set macro_times {}
+    foreach entry $macro_pins {
+      lassign $entry iterm macro_root
+      if {$macro_root ne $root} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend macro_times [cts_arrival $corner $root $pin]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set line [format "%-8s %-8s flops %5d: %6.1f to %6.1f, mean %6.1f" $corner $root \
+      [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+    if {[llength $macro_times]} {
+      set macro_mean [expr {[tcl::mathop::+ {*}$macro_times] / [llength $macro_times]}]
+      append line [format "; macro pins %3d: %6.1f to %6.1f, mean %6.1f" [llength $macro_times] \
+        [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times] $macro_mean]
+    }
+    lappend lines $line
+  }
+}
+
+set report [open $build/5_cts.rpt w]
+puts $report "Clock tree timing of $level, estimated parasitics"
+puts $report ""
+puts $report [views_area]
+puts $report ""
+puts $report "Clock latency in ps, flops and macro clock pins:"
+puts $report [join $lines \n]
+puts $report ""
+puts $report "Before repair:"
+puts $report $before_repair
+puts $report ""
+puts $report "After repair:"
+puts $report [views_table {slow fast}]
+puts $report ""
+with_output_to_variable text {
+  report_clock_skew
+  report_clock_skew -hold
+  report_clock_latency
+  if {$level eq "valu_top"} {
+    report_clock_skew -include_internal_latency
+    report_clock_latency -include_internal_latency
+  }
+  foreach clock [all_clocks] {
+    report_checks -path_delay max -path_group [get_name $clock] -format full_clock_expanded
+    report_checks -path_delay min -path_group [get_name $clock] -format full_clock_expanded
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+puts $report $text
+close $report

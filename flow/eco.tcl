@@ -1,0 +1,106 @@
+# ECO stage: timing repair on extracted wires of the routed database, then
+# a detailed route of what changed
+set level $env(LEVEL)
+set build $env(BUILD)
+set lane_dir [file join [file dirname $build] valu_lane]
+source $env(TECH)/tech.tcl
+source flow/settings/$level.tcl
+source flow/settings/margins.tcl
+source flow/views.tcl
+set_thread_count $env(THREADS)
+
+read_db $build/6_2_route.odb
+views_read {slow fast}
+set ::clock_tree_built 1
+read_sdc $build/1_synth.sdc
+set_propagated_clock [all_clocks]
+source $env(TECH)/rc.tcl
+set_dont_use $tech(dont_use,layout)
+set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
+  -clock $settings(grt,clock_min_layer)-$settings(max_layer)
+views_parasitics [views_violations $build/6_2_route_drc.rpt]
+
+with_output_to_variable before_repair {
+  puts [views_table {slow fast}]
+}
+
+# pins and places of every net, to find the nets that the repair touches
+proc eco_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+set block [ord::get_db_block]
+set signatures {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [eco_signature $net]
+  }
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $settings(eco,setup_margin)
+unset_dont_use $tech(hold_cells)
+repair_timing -hold -hold_margin $settings(eco,hold_margin)
+set_dont_use $tech(dont_use,layout)
+detailed_placement
+check_placement
+
+# Every touched net is routed again from its new guides.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [eco_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+global_route -end_incremental
+puts "eco: $touched nets routed again"
+
+set started [clock seconds]
+detailed_route \
+  -bottom_routing_layer $settings(min_layer) \
+  -top_routing_layer $settings(max_layer) \
+  -output_drc $build/8_eco_drc.rpt \
+  -droute_end_iter $settings(route,end_iteration) \
+  -verbose 1
+set route_seconds [expr {[clock seconds] - $started}]
+
+write_db $build/8_eco.odb
+write_def $build/8_eco.def
+
+set violations [views_violations $build/8_eco_drc.rpt]
+set parasitics [views_parasitics $violations]
+
+set report [open $build/8_eco.rpt w]
+puts $report "ECO of $level, $parasitics"
+puts $report ""
+puts $report [views_area]
+puts $report "Nets routed again: $touched. Detailed route: $route_seconds s. Router violations: $violations."
+puts $report ""
+puts $report "Before repair:"
+puts $report $before_repair
+puts $report ""
+puts $report "After repair:"
+puts $report [views_table {slow fast}]
+puts $report ""
+with_output_to_variable text {
+  foreach clock [all_clocks] {
+    report_checks -path_delay max -path_group [get_name $clock] -format full_clock_expanded
+    report_checks -path_delay min -path_group [get_name $clock] -format full_clock_expanded
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+puts $report $text
+close $report

@@ -1,0 +1,115 @@
+# Timing views by corner, and the slack tables of the layout stages
+
+# Each corner gets its own cells, macro and, at the top, lane view. A lane
+# view missing at some corner falls back to the slow one.
+proc views_read {corners} {
+  global tech level lane_dir
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $tech(libs,$corner) {
+      read_liberty -corner $corner $lib
+    }
+    if {[lsearch $tech(libs,$corner) $tech(macro_lib)] < 0} {
+      read_liberty -corner $corner $tech(macro_lib)
+    }
+    if {$level eq "valu_top"} {
+      set lane_lib $lane_dir/valu_lane_$corner.lib
+      if {![file exists $lane_lib]} {
+        set lane_lib $lane_dir/valu_lane_slow.lib
+      }
+      read_liberty -corner $corner $lane_lib
+    }
+  }
+}
+
+# worst slack, total of the misses and their count in one path group
+proc views_slack {corner group delay} {
+  with_output_to_variable worst_text {
+    report_checks -path_delay $delay -scenes $corner -path_group $group \
+      -group_path_count 1 -format end
+  }
+  with_output_to_variable failing_text {
+    report_checks -path_delay $delay -scenes $corner -path_group $group \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -format end
+  }
+  set worst ""
+  foreach line [split $worst_text \n] {
+    if {[regexp {(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> slack]} {
+      set worst $slack
+      break
+    }
+  }
+  set total 0.0
+  set failing 0
+  foreach line [split $failing_text \n] {
+    if {[regexp {(-?[0-9.]+)\s+\(VIOLATED\)} $line -> slack]} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  if {$worst eq ""} {
+    set worst "-"
+  }
+  return [list $worst $total $failing]
+}
+
+# setup and hold by clock and corner, in ps
+proc views_table {corners} {
+  set lines [list [format "%-8s %-8s %10s %10s %6s %10s %10s %6s" \
+    corner clock "setup WNS" "setup TNS" fails "hold WNS" "hold TNS" fails]]
+  foreach corner $corners {
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      lassign [views_slack $corner $name max] setup_worst setup_total setup_failing
+      lassign [views_slack $corner $name min] hold_worst hold_total hold_failing
+      lappend lines [format "%-8s %-8s %10s %10.1f %6d %10s %10.1f %6d" $corner $name \
+        $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
+    }
+  }
+  return [join $lines \n]
+}
+
+# standard cells and their area, fill and taps left out
+proc views_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *TAPCELL* [$master getName]] ||
+        [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    incr count
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  return [format "%d standard cells, %.1f um2" $count $area]
+}
+
+# router violations listed in a report of the router
+proc views_violations {path} {
+  set count 0
+  if {[file exists $path]} {
+    set drc [open $path]
+    foreach line [split [read $drc] \n] {
+      if {[string match "violation type*" $line]} {
+        incr count
+      }
+    }
+    close $drc
+  }
+  return $count
+}
+
+# Extraction refuses a layout with shorts, so a route that did not close is
+# timed on its global routes.
+proc views_parasitics {violations} {
+  global tech
+  if {$violations == 0} {
+    extract_parasitics -ext_model_file $tech(rcx_rules)
+    return "extracted parasitics"
+  }
+  estimate_parasitics -global_routing
+  return "parasitics from the global routes, as the route left $violations violations"
+}
