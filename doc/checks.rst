@@ -3,11 +3,12 @@ Project checks
 
 Sign-off judges each level on its own. It does not shift the scan chains,
 time the lanes inside the top, add the two levels' supply drop or compare a
-stage's timing with the routed result, so we keep six checks of our own for
-these. Every check prints one line per item, ``PASS`` or ``FAIL`` with its
-figure, and exits non-zero when an item fails. A check that cannot run fails
-too: a missing file, report or report section, a line it cannot read, a crash
-and a time-out all end in ``FAIL``.
+stage's timing and wire estimates with the routed result, so we keep eight
+checks of our own for these and for the routed level. Every check prints one
+line per item, ``PASS`` or ``FAIL`` with its figure, and exits non-zero when
+an item fails. A check that cannot run fails too: a missing file, report or
+report section, a line it cannot read, a crash and a time-out all end in
+``FAIL``.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +29,11 @@ and a time-out all end in ``FAIL``.
      - ``scripts/check_slvt.tcl``
      - at most 28% of the standard cells
      - placed or final database, or a netlist
+   * - routed gate
+     - ``scripts/check_routed.tcl``
+     - clean constraints, blocks, supplies, routes and router report, no
+       negative slack unless pending
+     - routed database and its router report
    * - flat timing
      - ``scripts/check_flat_timing.tcl``
      - no negative setup or hold slack
@@ -36,6 +42,10 @@ and a time-out all end in ``FAIL``.
      - ``scripts/check_margins.tcl``
      - the margin of each stage
      - stage endpoint files and the routed level
+   * - wire R and C
+     - ``scripts/check_rc.tcl``
+     - every layer's figure within 5% of extraction
+     - routed or final database
    * - summed drop
      - ``scripts/check_ir_sum.tcl``
      - 1.0% lane, 2.0% top, 3% in all
@@ -134,8 +144,9 @@ SLVT share
 
 The check counts the instances of each Vt flavour by the suffix of the cell
 name (``_SL``, ``_L`` or ``_R``). Taps, fill and decap (``tech(tap_cell)``
-and ``tech(fill_cells)``) and the macros (``fakeregfile_64x64`` and the
-lanes at the top) are left out. The level fails when SLVT cells are more than
+and ``tech(fill_cells)``, the fill and decap in each flavour, because the
+finish stage puts SLVT fill beside SLVT cells) and the macros
+(``fakeregfile_64x64`` and the lanes at the top) are left out. The level fails when SLVT cells are more than
 ``tech(slvt_cap)`` of the rest, which the technology set-up gives as 28%.
 A database is read in the layout tool, and a netlist is read as text, so
 ``tclsh`` can run it too::
@@ -144,6 +155,116 @@ A database is read in the layout tool, and a netlist is read as text, so
    DESIGN=tests/cases/check_slvt_over_cap.v TECH=build/tech tclsh scripts/check_slvt.tcl
 
 The second line is the bad input, ten cells of which three are SLVT.
+
+Routed gate
+-----------
+
+Sign-off sees a level only once it is finished, so each level is held to a
+quicker gate as soon as it is routed. ``scripts/check_routed.tcl`` reads the
+routed database with the slow and fast views that the layout stages read
+(``views_read`` in ``flow/views.tcl``, which at the top adds the lane's
+``valu_lane_<corner>.lib``). It reads the flow SDC ``build/<level>/1_synth.sdc``
+with the trees taken as built (``::clock_tree_built``) and the clocks
+propagated, as ``flow/route.tcl`` does. The wires are extracted with the
+kit's rules (``tech(rcx_rules)``) and reach the timer through a SPEF file in
+``$CHECK_DIR/routed``. The make target takes ``8_eco.odb`` and
+``8_eco_drc.rpt`` where the ECO stage has run, and ``6_2_route.odb`` and
+``6_2_route_drc.rpt`` otherwise::
+
+   make check-routed LEVEL=valu_lane
+   LEVEL=valu_lane DESIGN=build/valu_lane/8_eco.odb DRC=build/valu_lane/8_eco_drc.rpt \
+     TECH=build/tech $PNR_RUN scripts/check_routed.tcl
+
+Each line names its item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fails on
+   * - ``sdc``
+     - any message of the timer while the SDC is read, such as an object
+       that is not found or a command whose list came out empty
+   * - ``endpoints``
+     - a timing endpoint without a constraint
+       (``check_setup -unconstrained_endpoints``)
+   * - ``blocks``
+     - a register file or lane that is unplaced, outside the core, off the
+       manufacturing grid or overlapping another one
+   * - ``supply``
+     - a power or ground pin of any instance that is not on ``VDD`` or
+       ``VSS``, or a supply net without special wiring
+   * - ``routes``
+     - a signal net of two or more pins without a wire, or any fault that the
+       layout tool's own wiring check finds (opens, dead ends), which
+       ``tools/hooks/check_wiring.tcl`` runs
+   * - ``drc``
+     - a violation in the router's report
+   * - ``setup <clock>``
+     - negative setup slack at the slow corner on extracted wires
+   * - ``hold <clock>``
+     - negative hold slack at the fast corner on extracted wires
+
+The timer's messages are captured in the session. Just before the SDC is read
+the check looks up a port that does not exist, and that warning must show up
+in the capture, so a capture that lost messages fails instead of reading as a
+clean SDC. A message of any other kind fails the item too, because the check
+cannot tell whether it is harmless. The timing graph is built before the SDC
+is read, so the timer's notes on the lane views at the top (see
+``tools/README.rst``) go to the log and not among the SDC's messages.
+
+The count of unconstrained endpoints is read from the text of ``check_setup``
+and must agree with the command's return value. An input port that drives
+nothing starts no path and is left out, with its number on the line. At the
+top these are the 30 reserved bits ``op_data[29:0]``, which the timer lists
+as endpoints. Note that the kit's manufacturing grid (1 nm) is the database
+unit of both levels, so every location is on it and that part of ``blocks``
+cannot fail on ASAP7.
+
+The router rewrites its report while it runs, and a route that ends clean
+leaves an empty file, as a small block routed in the layout tool showed. A
+run that stops early can therefore leave the report of an unfinished
+iteration (an ECO run of the top that was cut short left 10 violations in
+``8_eco_drc.rpt``).
+Where the stage's log exists (``logs/eco.log`` or ``logs/route.log``, or the
+file in ``ROUTE_LOG``), it must show the route complete with
+``[INFO DRT-0198] Complete detail routing.``, and its last
+``[INFO DRT-0199] Number of violations`` must agree with the report. Each
+violation in the report takes three lines (``violation type:``, ``srcs:`` and
+``bbox = ... on Layer``), and a line of any other form fails the item. A
+missing report passes only when the log shows a complete route whose last
+count is 0.
+
+Extraction must finish without a warning (an open net gives one), and
+every driver with a load must have parasitics. Outputs that drive nothing
+have no wire and are left out, and the timing lines give their number. On
+``build/valu_lane/8_eco.odb`` these were 58 unused full-adder outputs and 8
+buffers without an output net. The worst path of each clock's group is then
+taken at each corner. A negative slack whose key is the first word of a row
+in ``signoff/pending`` (``flow_<level>_routed_setup_<clock>`` or
+``flow_<level>_routed_hold_<clock>``) prints ``OPEN`` with its figure and
+does not fail the run. ``PENDING`` names another list.
+
+The target works in ``build/<level>/checks`` (``ROUTED_CHECK_DIR``) and
+writes the whole session to ``check_routed.log`` there. It prints the result
+lines and fails when the session ends before its summary line, which covers a
+crash and the time-out of 600 s (``ROUTED_TIMEOUT``). At 4 threads the lane
+took 15 to 18 s and the top 9 to 11 s on their ``6_2_route.odb``. ``WIRING_HOOK`` names
+another wiring check, and ``WIRING_HOOK=none`` leaves it out for a layout
+tool that has none, which the ``routes`` line then says.
+
+The bad input ``tests/cases/check_routed_broken.tcl`` writes a copy of the
+routed lane with one register file pushed onto its neighbours, the wire of
+one net removed and the ground pin of one inverter taken off ``VSS``.
+``tests/cases/check_routed_violations.rpt`` is a router report with two
+shorts, cut from a check of a small block::
+
+   IN=build/valu_lane/8_eco.odb OUT=build/checks/broken.odb $PNR_RUN tests/cases/check_routed_broken.tcl
+   LEVEL=valu_lane DESIGN=build/checks/broken.odb DRC=tests/cases/check_routed_violations.rpt \
+     TECH=build/tech $PNR_RUN scripts/check_routed.tcl
+
+Then ``blocks``, ``supply``, ``routes`` and ``drc`` fail, and both timing
+items fail on the open net.
 
 Flat timing
 -----------
@@ -261,6 +382,63 @@ placed slack on three lane outputs::
    LEVEL=valu_lane TECH=build/tech MARGIN_DIR=tests/cases/check_margins_optimistic \
      MARGIN_STAGES=place MARGIN_REFERENCE=build/valu_lane/4_place.odb \
      MARGIN_PARASITICS=placement $PNR_RUN scripts/check_margins.tcl
+
+Wire R and C
+------------
+
+Until a level is extracted, the layout stages time its wires with the
+per-layer figures of ``build/tech/rc.tcl`` (``set_layer_rc``), which
+``scripts/techsetup.tcl`` writes from the extraction rules and from a fit to
+a routed test block. The check holds the resistance and capacitance per um of
+every layer from M2 to the top routing layer of the level (``max_layer`` in
+``flow/settings/<level>.tcl``, M6 in the lane and M7 at the top) to within 5%
+of what extraction gives on the routed level.
+
+The check reads the routed database and extracts it with
+``extract_parasitics -ext_model_file`` and ``rcx_patterns.rules`` of the kit,
+as the route stage does. For every routed net it adds up the centreline
+length on each layer from the wire in the database (``dbWire``) and counts
+the vias on each cut layer. From extraction it takes the total resistance of
+the net and its wire capacitance, ground and coupling together. Extraction
+holds no pin capacitance, so nothing has to be taken out for the pins. A
+least-squares fit of the capacitance of all nets to their lengths by layer
+then gives the effective figure of each layer in fF/um, and the same fit of
+resistance gives one in kohm/um. Every layer that carries wire takes part in
+the fit, judged or not.
+
+Vias are handled differently for the two quantities. The resistance fit has
+one more unknown per cut layer, so via resistance is fitted on its own and
+does not load the layer figures. The fitted via figures are printed for
+reading but not judged. The capacitance fit has no via terms, because the
+estimate puts no capacitance on vias, and so the small capacitance of the
+vias is folded into the layer figures as the estimate needs it. Nets with a
+non-default rule (the clock roots) are left out, as their wires are wider or
+spaced apart.
+
+A layer is judged only when at least 200 nets carry 1 um or more of wire on
+it, and fails as too few nets to judge otherwise. It passes when the
+deviation of ``rc.tcl`` from extraction, widened by twice the standard error
+of the fitted figure, stays within 5%, so a pass holds at about 95%
+confidence. A deviation inside 5% that does not clear the limit by twice the
+error also fails as too few nets to judge. The error is the sandwich (HC0)
+estimate, because the spread of net capacitance grows with length and a few
+long nets weigh heavily. Each layer and quantity prints one line with both
+figures, the deviation, the fit error and the number of nets::
+
+   LEVEL=valu_lane DESIGN=build/valu_lane/6_final.odb TECH=build/tech $PNR_RUN scripts/check_rc.tcl
+   make check-rc LEVEL=valu_top
+
+The make target reads ``6_final.odb`` of the level, and ``RC_STAGE=6_2_route``
+makes it read the routed database from before the ECO and finish stages.
+``RC`` names another rc file in place of ``build/tech/rc.tcl``. The bad input
+``tests/cases/check_rc_m3_resistance.tcl`` is ``rc.tcl`` with the M3
+resistance 20% high, and its M3 line fails. We change a resistance rather
+than a capacitance because the resistance figures are taken from the
+extraction rules, so the other layers keep passing and the one failure is
+the changed layer::
+
+   LEVEL=valu_lane DESIGN=build/valu_lane/6_final.odb TECH=build/tech \
+     RC=tests/cases/check_rc_m3_resistance.tcl $PNR_RUN scripts/check_rc.tcl
 
 Summed drop
 -----------

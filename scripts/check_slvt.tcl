@@ -3,8 +3,13 @@ set design $env(DESIGN)
 source [file join $env(TECH) tech.tcl]
 set label [expr {[info exists env(LEVEL)] ? $env(LEVEL) : [file tail $design]}]
 
-# Taps, fill and decap carry no logic, and macros have no flavour.
-set physical [concat [list $tech(tap_cell)] $tech(fill_cells)]
+# Taps, fill and decap carry no logic, and macros have no flavour. Fill
+# and decap come in every flavour, since gaps beside SLVT cells take SLVT
+# fill.
+set physical [list $tech(tap_cell)]
+foreach cell $tech(fill_cells) {
+  lappend physical $cell [regsub {_ASAP7_75t_L$} $cell $tech(slvt_suffix)] [regsub {_ASAP7_75t_L$} $cell _ASAP7_75t_R]
+}
 set macros [list $tech(macro) valu_lane]
 set counts [dict create L 0 SL 0 R 0]
 set skipped 0

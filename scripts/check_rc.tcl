@@ -1,0 +1,361 @@
+# Per-layer wire R and C of the estimates against extraction of a routed level
+set level $env(LEVEL)
+set design $env(DESIGN)
+source [file join $env(TECH) tech.tcl]
+source flow/settings/$level.tcl
+set rc_file [expr {[info exists env(RC)] ? $env(RC) : $tech(rc)}]
+set tolerance 5.0
+set min_nets 200
+set min_length 1.0
+
+set failures 0
+proc result {ok text} {
+  global failures
+  if {!$ok} {
+    incr failures
+  }
+  puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
+}
+
+# layer figures of the rc file
+if {![file exists $rc_file]} {
+  result 0 "rc $level: $rc_file does not exist"
+  exit 1
+}
+set channel [open $rc_file]
+set number {-?[0-9.]+(?:[eE][-+]?[0-9]+)?}
+set line_number 0
+while {[gets $channel line] >= 0} {
+  incr line_number
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#" || [string match "set_wire_rc *" $line]} {
+    continue
+  }
+  if {[regexp "^set_layer_rc -layer (\\S+) -resistance ($number) -capacitance ($number)\$" $line -> layer r c]} {
+    set estimate($layer,r) $r
+    set estimate($layer,c) $c
+  } elseif {[regexp "^set_layer_rc -via (\\S+) -resistance ($number)\$" $line -> via r]} {
+    set estimate($via,via) $r
+  } else {
+    result 0 "rc $level: line $line_number of $rc_file not understood: $line"
+  }
+}
+close $channel
+
+if {![file exists $design]} {
+  result 0 "rc $level: $design does not exist"
+  exit 1
+}
+read_db $design
+if {[catch {extract_parasitics -ext_model_file $tech(rcx_rules)} message]} {
+  result 0 "rc $level: extraction of $design failed: $message"
+  exit 1
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# judged layers, by routing level
+set judged {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set routing_level [$layer getRoutingLevel]
+  if {$routing_level >= [[[ord::get_db_tech] findLayer $settings(min_layer)] getRoutingLevel] &&
+      $routing_level <= [[[ord::get_db_tech] findLayer $settings(max_layer)] getRoutingLevel]} {
+    lappend judged [$layer getName]
+  }
+}
+
+# Centreline length of each net's wire by layer and its vias by cut layer.
+# A via keeps the path's point and changes its layer, and router patches
+# (RECT) add no length.
+set decoder [odb::dbWireDecoder]
+set opcodes [dict create]
+foreach opcode {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} \
+    word {path junction short virtual point point_ext via tech_via rect iterm bterm rule end} {
+  dict set opcodes [set odb::dbWireDecoder_$opcode] $word
+}
+set rows {}
+set wire_layers [dict create]
+set cut_layers [dict create]
+set nondefault 0
+set unextracted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set lengths [dict create]
+  set vias [dict create]
+  set layer ""
+  set last ""
+  set rule 0
+  $decoder begin $wire
+  while {[set opcode [dict get $opcodes [$decoder next]]] ne "end"} {
+    switch -- $opcode {
+      path - junction - short {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+      }
+      virtual {
+        set layer ""
+        set last ""
+      }
+      point - point_ext {
+        lassign [$decoder getPoint] x y
+        if {$last ne "" && $layer ne ""} {
+          dict incr lengths $layer [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+        }
+        set last [list $x $y]
+      }
+      via {
+        dict incr vias [[[[$decoder getVia] getBottomLayer] getUpperLayer] getName]
+        set layer [[$decoder getLayer] getName]
+      }
+      tech_via {
+        dict incr vias [[[[$decoder getTechVia] getBottomLayer] getUpperLayer] getName]
+        set layer [[$decoder getLayer] getName]
+      }
+      rule {
+        set rule 1
+      }
+    }
+  }
+  if {[dict size $lengths] == 0} {
+    continue
+  }
+
+  # Wider or spaced wires of a non-default rule are not what the layer
+  # figures describe, so those nets stay out of the fit.
+  if {$rule || [$net getNonDefaultRule] ne "NULL"} {
+    incr nondefault
+    continue
+  }
+
+  # Extraction leaves pin capacitance out. Coupling counts in full, as the
+  # estimate puts it all to ground.
+  set capacitance [expr {[$net getTotalCapacitance 0] + [$net getTotalCouplingCap 0]}]
+  set resistance [expr {[$net getTotalResistance 0] / 1000.0}]
+  if {$capacitance <= 0.0 || $resistance <= 0.0} {
+    incr unextracted
+    continue
+  }
+  set microns [dict create]
+  dict for {name length} $lengths {
+    dict set microns $name [expr {double($length) / $dbu}]
+    dict set wire_layers $name 1
+  }
+  dict for {name count} $vias {
+    dict set cut_layers $name 1
+  }
+  lappend rows [list $microns $vias $capacitance $resistance]
+}
+odb::delete_dbWireDecoder $decoder
+
+# Least squares on the normal equations, solved by Gauss-Jordan elimination.
+# The spread of a net's error grows with its length, so the standard error
+# of each figure is the sandwich (HC0) estimate rather than the plain one.
+proc fit {rows columns quantity} {
+  set size [llength $columns]
+  set samples {}
+  foreach row $rows {
+    lassign $row microns vias capacitance resistance
+    set values {}
+    foreach column $columns {
+      lassign $column kind name
+      set source [expr {$kind eq "layer" ? $microns : $vias}]
+      lappend values [expr {[dict exists $source $name] ? double([dict get $source $name]) : 0.0}]
+    }
+    lappend samples [list $values [expr {$quantity eq "c" ? $capacitance : $resistance}]]
+  }
+
+  for {set i 0} {$i < $size} {incr i} {
+    set right($i) 0.0
+    for {set j 0} {$j < $size} {incr j} {
+      set normal($i,$j) 0.0
+      set inverse($i,$j) [expr {$i == $j ? 1.0 : 0.0}]
+      set meat($i,$j) 0.0
+    }
+  }
+  foreach sample $samples {
+    lassign $sample values target
+    for {set i 0} {$i < $size} {incr i} {
+      set value [lindex $values $i]
+      if {$value == 0.0} {
+        continue
+      }
+      set right($i) [expr {$right($i) + $value * $target}]
+      for {set j 0} {$j < $size} {incr j} {
+        set normal($i,$j) [expr {$normal($i,$j) + $value * [lindex $values $j]}]
+      }
+    }
+  }
+
+  for {set i 0} {$i < $size} {incr i} {
+    set pivot $i
+    for {set k [expr {$i + 1}]} {$k < $size} {incr k} {
+      if {abs($normal($k,$i)) > abs($normal($pivot,$i))} {
+        set pivot $k
+      }
+    }
+    if {abs($normal($pivot,$i)) < 1e-12} {
+      return ""
+    }
+    if {$pivot != $i} {
+      for {set j 0} {$j < $size} {incr j} {
+        set swap $normal($i,$j); set normal($i,$j) $normal($pivot,$j); set normal($pivot,$j) $swap
+        set swap $inverse($i,$j); set inverse($i,$j) $inverse($pivot,$j); set inverse($pivot,$j) $swap
+      }
+      set swap $right($i); set right($i) $right($pivot); set right($pivot) $swap
+    }
+    set scale $normal($i,$i)
+    for {set j 0} {$j < $size} {incr j} {
+      set normal($i,$j) [expr {$normal($i,$j) / $scale}]
+      set inverse($i,$j) [expr {$inverse($i,$j) / $scale}]
+    }
+    set right($i) [expr {$right($i) / $scale}]
+    for {set k 0} {$k < $size} {incr k} {
+      if {$k == $i || $normal($k,$i) == 0.0} {
+        continue
+      }
+      set factor $normal($k,$i)
+      for {set j 0} {$j < $size} {incr j} {
+        set normal($k,$j) [expr {$normal($k,$j) - $factor * $normal($i,$j)}]
+        set inverse($k,$j) [expr {$inverse($k,$j) - $factor * $inverse($i,$j)}]
+      }
+      set right($k) [expr {$right($k) - $factor * $right($i)}]
+    }
+  }
+
+  # standard errors
+  foreach sample $samples {
+    lassign $sample values target
+    set residual $target
+    for {set i 0} {$i < $size} {incr i} {
+      set residual [expr {$residual - $right($i) * [lindex $values $i]}]
+    }
+    set squared [expr {$residual * $residual}]
+    for {set i 0} {$i < $size} {incr i} {
+      set value [lindex $values $i]
+      if {$value == 0.0} {
+        continue
+      }
+      for {set j 0} {$j < $size} {incr j} {
+        set meat($i,$j) [expr {$meat($i,$j) + $squared * $value * [lindex $values $j]}]
+      }
+    }
+  }
+  set figures {}
+  for {set k 0} {$k < $size} {incr k} {
+    set variance 0.0
+    for {set i 0} {$i < $size} {incr i} {
+      for {set j 0} {$j < $size} {incr j} {
+        set variance [expr {$variance + $inverse($k,$i) * $meat($i,$j) * $inverse($j,$k)}]
+      }
+    }
+    lappend figures [list $right($k) [expr {sqrt(max(0.0, $variance))}]]
+  }
+  return $figures
+}
+
+# Every routing layer with wire is fitted, judged or not. Resistance also
+# fits one figure per cut layer, so the vias do not load the layer figures.
+# Capacitance is fitted on lengths alone, because the estimate puts no
+# capacitance on vias.
+set layer_columns {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[dict exists $wire_layers [$layer getName]]} {
+    lappend layer_columns [list layer [$layer getName]]
+  }
+}
+set via_columns {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[dict exists $cut_layers [$layer getName]]} {
+    lappend via_columns [list via [$layer getName]]
+  }
+}
+set columns(c) $layer_columns
+set columns(r) [concat $layer_columns $via_columns]
+
+puts [format "rc %s: %d routed nets of %s extracted with %s, %d with a non-default rule left out" \
+  $level [llength $rows] $design [file tail $tech(rcx_rules)] $nondefault]
+if {$unextracted > 0} {
+  result 0 "rc $level: $unextracted routed nets have no extracted resistance or capacitance"
+}
+if {[llength $rows] == 0} {
+  result 0 "rc $level: no routed net to fit in $design"
+  exit 1
+}
+
+# nets that carry enough wire on each layer to weigh in its figure
+foreach layer $judged {
+  set carried($layer) 0
+}
+foreach row $rows {
+  dict for {name microns} [lindex $row 0] {
+    if {[info exists carried($name)] && $microns >= $min_length} {
+      incr carried($name)
+    }
+  }
+}
+
+set unit(c) "fF/um"
+set unit(r) "kohm/um"
+set label(c) C
+set label(r) R
+foreach quantity {r c} {
+  set figures [fit $rows $columns($quantity) $quantity]
+  if {$figures eq ""} {
+    result 0 "rc $level $label($quantity): the lengths of the layers are not independent, so no figure can be fitted"
+    continue
+  }
+  foreach column $columns($quantity) figure $figures {
+    set fitted([lindex $column 1],$quantity) $figure
+  }
+  foreach layer $judged {
+    set name "rc $level $layer $label($quantity)"
+    if {![info exists estimate($layer,$quantity)]} {
+      result 0 "$name: $rc_file has no figure for $layer"
+      continue
+    }
+    if {![info exists fitted($layer,$quantity)]} {
+      result 0 [format "%s: too few nets to judge, none with wire on %s (at least %d)" $name $layer $min_nets]
+      continue
+    }
+    lassign $fitted($layer,$quantity) extracted error
+    set error [expr {100.0 * $error / abs($extracted)}]
+    set deviation [expr {100.0 * ($estimate($layer,$quantity) - $extracted) / $extracted}]
+    set compared [format "%s %.5g, extraction %.5g %s, %+.1f%%, fit error %.2f%%" \
+      [file tail $rc_file] $estimate($layer,$quantity) $extracted $unit($quantity) $deviation $error]
+    if {$carried($layer) < $min_nets} {
+      result 0 [format "%s: too few nets to judge, %d with %.0f um or more (at least %d), %s" \
+        $name $carried($layer) $min_length $min_nets $compared]
+    } elseif {abs($deviation) > $tolerance} {
+      result 0 [format "%s: %s, %d nets (limit %.0f%%)" $name $compared $carried($layer) $tolerance]
+    } elseif {abs($deviation) + 2.0 * $error > $tolerance} {
+      result 0 [format "%s: too few nets to judge, %s, %d nets (limit %.0f%% with twice the fit error)" \
+        $name $compared $carried($layer) $tolerance]
+    } else {
+      result 1 [format "%s: %s, %d nets (limit %.0f%% with twice the fit error)" \
+        $name $compared $carried($layer) $tolerance]
+    }
+  }
+}
+
+# fitted via figures, for reading only
+foreach column $via_columns {
+  set via [lindex $column 1]
+  if {[info exists fitted($via,r)]} {
+    set text [format "rc %s %s: extraction %.4g kohm per cut" $level $via [lindex $fitted($via,r) 0]]
+    if {[info exists estimate($via,via)]} {
+      append text [format ", %s %.4g" [file tail $rc_file] $estimate($via,via)]
+    }
+    puts $text
+  }
+}
+exit [expr {$failures > 0}]
