@@ -22,7 +22,10 @@ set valu_views 1
 set ::clock_tree_built 1
 read_sdc $build/1_synth.sdc
 set_propagated_clock [all_clocks]
+# Extraction reaches the timer only through a SPEF file.
 extract_parasitics -ext_model_file $tech(rcx_rules)
+write_spef $build/abstract_$corner.spef
+read_spef $build/abstract_$corner.spef
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor $settings(abstract,bloat_factor) $build/$level.lef

@@ -41,23 +41,53 @@ foreach net [$block getNets] {
   }
 }
 
+# Slew and fanout are repaired on the extracted wires, and hold and setup
+# only where extraction finds them short of their margin. Setup repair has
+# the resizer time every net on global-route estimates again, so hold goes
+# first.
+proc eco_short {delay margin} {
+  foreach corner {slow fast} {
+    foreach clock [all_clocks] {
+      lassign [views_slack $corner [get_name $clock] $delay] worst
+      if {$worst ne "-" && $worst < $margin} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $settings(eco,setup_margin)
-unset_dont_use $tech(hold_cells)
-repair_timing -hold -hold_margin $settings(eco,hold_margin)
-set_dont_use $tech(dont_use,layout)
+if {[eco_short min $settings(eco,hold_margin)]} {
+  unset_dont_use $tech(hold_cells)
+  repair_timing -hold -hold_margin $settings(eco,hold_margin)
+  set_dont_use $tech(dont_use,layout)
+}
+if {[eco_short max $settings(eco,setup_margin)]} {
+  repair_timing -setup -setup_margin $settings(eco,setup_margin)
+}
 detailed_placement
 check_placement
 
-# Every touched net is routed again from its new guides.
+# Every touched net is routed again from its new guides, and so is every
+# net of a violation that the detailed route left.
+set left {}
+if {[file exists $build/6_2_route_drc.rpt]} {
+  set drc [open $build/6_2_route_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set left $name 1
+    }
+  }
+  close $drc
+}
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [eco_signature $net]} {
+  if {[dict exists $left $name] || ![dict exists $signatures $name] || [dict get $signatures $name] ne [eco_signature $net]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

@@ -104,10 +104,15 @@ proc views_violations {path} {
 
 # Extraction refuses a layout with shorts, so a route that did not close is
 # timed on its global routes.
+# Extraction does not feed the timer by itself, so its result goes through
+# a SPEF file, read for every corner.
 proc views_parasitics {violations} {
-  global tech
+  global tech build
   if {$violations == 0} {
     extract_parasitics -ext_model_file $tech(rcx_rules)
+    set spef [file join $build extracted.spef]
+    write_spef $spef
+    read_spef $spef
     return "extracted parasitics"
   }
   estimate_parasitics -global_routing

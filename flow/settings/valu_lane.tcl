@@ -17,6 +17,7 @@ set settings(bank_channel) 8.0
 # pins
 set settings(pin_edge) north
 set settings(pin_layer) M5
+set settings(control_pin_tracks) 2
 set settings(supply_pin_layer) M6
 
 # routing
@@ -25,6 +26,7 @@ set settings(max_layer) M6
 
 # placement
 set settings(place_density) 0.72
+set settings(port_buffer) BUFx4_ASAP7_75t_L
 set settings(enable_fanout) 16
 set settings(timing_nets) 20
 set settings(scan_chains) 8

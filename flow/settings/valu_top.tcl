@@ -8,8 +8,8 @@ set settings(max_channel) 8.0
 # buffer macros
 set settings(macro_halo) 2.0
 set settings(buffer_channel) 8.0
-set settings(lane_gap) 2.0
-set settings(middle) 10.0
+set settings(lane_gap) 8.0
+set settings(middle) 20.0
 
 # pins
 set settings(core_edge) west
@@ -23,6 +23,7 @@ set settings(max_layer) M7
 
 # placement
 set settings(place_density) 0.65
+set settings(port_buffer) BUFx4_ASAP7_75t_L
 set settings(region_density) 0.5
 set settings(enable_fanout) 16
 set settings(timing_nets) 20

@@ -158,7 +158,7 @@ foreach pair [lsort -index 0 $keyed] {
 
 # Control pins take every second M5 track (0.048 um), data pins spread
 # over their slice. place_pin moves each onto the nearest free track.
-set control_w [expr {ceil([llength $control] * 2 * 0.048)}]
+set control_w [expr {ceil([llength $control] * $settings(control_pin_tracks) * 0.048)}]
 set control_x0 [expr {$width / 2 - $control_w / 2}]
 
 proc lane_spread {names x0 x1 y layer} {

@@ -9,8 +9,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $settings(strap_pitch,M6) -offset $settings(strap_offset,M6)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $settings(strap_pitch,M7) -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $settings(strap_pitch,M8) -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $settings(strap_pitch,M9) -offset 4.0
+# Straps of 1 um or wider want 1 um of spacing on M8 and M9.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $settings(strap_pitch,M8) -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $settings(strap_pitch,M9) -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,7 +33,26 @@ add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -of
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
 
+# The channel between the lanes holds no cells, and M6 straps there were
+# stretched over the lanes' own M6 pins to reach an M7 strap, which left two
+# via arrays 1 nm apart. M6 is closed in the channel beside the lanes while
+# the grid is built.
+set closed {}
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "valu_lane"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend closed [odb::dbObstruction_create $block $m6 \
+    [expr {[$box xMax]}] [$box yMin] [expr {[$box xMax] + round($settings(channel) * 2 * $dbu)}] [$box yMax]]
+}
+
 pdngen -failed_via_report $build/3_pdn_failed_vias.rpt
+
+foreach obstruction $closed {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Feed points for the drop analysis, on the M9 straps. Each point serves a
 # square whose power at the planned density is the current one point may
