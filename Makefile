@@ -5,7 +5,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 LEVEL ?= valu_top
 LEVELS := valu_lane valu_top
-THREADS ?= 6
+# Results repeat exactly only at one thread count, so it is fixed.
+override THREADS := 6
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC ?= /opt/signoff/sdc.tcl
@@ -36,9 +37,9 @@ BLACKBOX_LIB := $(BLACKBOX_LIB_$(LEVEL))
 SDC := constraints/$(LEVEL).sdc
 
 TECH_FILES := $(TECH)/tech.tcl $(TECH)/rc.tcl
-LAYOUT_STAGES := floorplan pdn place cts grt route finish abstract
+LAYOUT_STAGES := floorplan pdn place cts grt route eco finish abstract
 FLOW_COMMON = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl))) \
-  $(wildcard flow/settings/$(LEVEL).tcl)
+  $(wildcard flow/settings/$(LEVEL).tcl) $(wildcard flow/settings/margins.tcl) scripts/endpoints.tcl
 stage_scripts = flow/$(1).tcl $(wildcard flow/$(LEVEL)/$(1).tcl) $(FLOW_COMMON)
 LANE_LEF := build/valu_lane/valu_lane.lef
 
@@ -66,10 +67,10 @@ all:
 	$(MAKE) top
 
 lane:
-	$(MAKE) place LEVEL=valu_lane
+	$(MAKE) abstract LEVEL=valu_lane
 
 top:
-	$(MAKE) place LEVEL=valu_top
+	$(MAKE) finish LEVEL=valu_top
 
 # technology set-up
 TECH_INPUTS = scripts/techsetup.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
@@ -117,26 +118,49 @@ pdn: floorplan
 place: pdn
 	$(call layout_stage,place,4_place,$(BUILD)/3_pdn.odb)
 
+# The top's later stages time the lanes by their views too.
+LANE_VIEWS_valu_lane =
+LANE_VIEWS_valu_top = $(LANE_LEF) $(wildcard build/valu_lane/valu_lane_*.lib)
+
 cts: place
-	$(call layout_stage,cts,5_cts,$(BUILD)/4_place.odb)
+	$(call layout_stage,cts,5_cts,$(BUILD)/4_place.odb,$(LANE_VIEWS_$(LEVEL)))
 
 grt: cts
-	$(call layout_stage,grt,6_1_grt,$(BUILD)/5_cts.odb)
+	$(call layout_stage,grt,6_1_grt,$(BUILD)/5_cts.odb,$(LANE_VIEWS_$(LEVEL)))
 
 route: grt
-	$(call layout_stage,route,6_2_route,$(BUILD)/6_1_grt.odb)
+	$(call layout_stage,route,6_2_route,$(BUILD)/6_1_grt.odb,$(LANE_VIEWS_$(LEVEL)))
 
-finish: route
-	$(call layout_stage,finish,6_final,$(BUILD)/6_2_route.odb)
+# The ECO stage repairs on extracted wires between routing and finish; ECO=0
+# leaves it out.
+ECO ?= 1
+FINISH_FROM := $(if $(filter 1,$(ECO)),8_eco,6_2_route)
+FINISH_NEEDS := $(if $(filter 1,$(ECO)),eco,route)
 
-# the lane's abstract and timing view, written from the placed lane, for the top
-.PHONY: abstract-lane
+eco: route
+	$(call layout_stage,eco,8_eco,$(BUILD)/6_2_route.odb,$(LANE_VIEWS_$(LEVEL)))
+
+# The top's GDS takes in the lane's.
+FINISH_INPUTS_valu_lane =
+FINISH_INPUTS_valu_top = $(LANE_LEF) build/valu_lane/6_final.gds
+
+finish: $(FINISH_NEEDS)
+	$(call staged,finish $(LEVEL),$(BUILD)/.finish.sha,$(call stage_scripts,finish) flow/finish_gds.py $(TECH_FILES) $(BUILD)/$(FINISH_FROM).odb $(FINISH_INPUTS_$(LEVEL)),$(PNR_VERSION) $(THREADS) $(FINISH_FROM),\
+	  $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v,$(LOGS)/finish.log,\
+	  FINISH_FROM=$(FINISH_FROM) $(PNR_RUN) flow/finish.tcl)
+
+# The lane's abstract and timing views, written from the finished lane for
+# the top, each corner in a session of its own.
+ABSTRACT_CORNERS := slow typical fast
+
+.PHONY: abstract-lane eco
 abstract-lane:
 	$(MAKE) abstract LEVEL=valu_lane
 
-abstract: place
-	$(call staged,abstract $(LEVEL),$(BUILD)/.abstract.sha,$(call stage_scripts,abstract) $(BUILD)/4_place.odb,$(PNR_VERSION),\
-	  $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib,$(LOGS)/abstract.log,$(PNR_RUN) flow/abstract.tcl)
+abstract: finish
+	$(call staged,abstract $(LEVEL),$(BUILD)/.abstract.sha,$(call stage_scripts,abstract) $(TECH_FILES) $(BUILD)/6_final.odb,$(PNR_VERSION) $(THREADS),\
+	  $(BUILD)/$(LEVEL).lef $(ABSTRACT_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib),$(LOGS)/abstract.log,\
+	  for corner in $(ABSTRACT_CORNERS); do CORNER=$$corner $(PNR_RUN) flow/abstract.tcl || exit 1; done)
 
 # Each SDC of the level read with its synthesized netlist; logs/check_sdc.MODE.log
 .PHONY: check-sdc
@@ -172,6 +196,25 @@ check-flow:
 check-floorplan:
 	LEVEL=$(LEVEL) DESIGN=$(BUILD)/4_place.def TECH=$(TECH) $(PNR_RUN) scripts/check_floorplan.tcl
 
+# Gate on the routed level: the ECO stage's database where it ran, else the
+# route stage's. A run that stops before its summary line fails.
+ROUTED := $(if $(wildcard $(BUILD)/8_eco.odb),8_eco,6_2_route)
+ROUTED_LOG := $(LOGS)/$(if $(wildcard $(BUILD)/8_eco.odb),eco,route).log
+ROUTED_CHECK_DIR ?= $(BUILD)/checks
+ROUTED_CHECK_LOG = $(ROUTED_CHECK_DIR)/check_routed.log
+ROUTED_TIMEOUT ?= 600
+.PHONY: check-routed
+check-routed:
+	@mkdir -p $(ROUTED_CHECK_DIR); \
+	LEVEL=$(LEVEL) BUILD=$(BUILD) DESIGN=$(BUILD)/$(ROUTED).odb DRC=$(BUILD)/$(ROUTED)_drc.rpt ROUTE_LOG=$(ROUTED_LOG) \
+	  TECH=$(TECH) CHECK_DIR=$(ROUTED_CHECK_DIR) timeout $(ROUTED_TIMEOUT) $(PNR_RUN) scripts/check_routed.tcl > $(ROUTED_CHECK_LOG) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|OPEN) routed |^check_routed ' $(ROUTED_CHECK_LOG); \
+	if ! grep -q '^check_routed $(LEVEL): ' $(ROUTED_CHECK_LOG); then \
+	  echo "FAIL routed $(LEVEL): the check ended with status $$status before its summary (124 is the $(ROUTED_TIMEOUT) s time-out), see $(ROUTED_CHECK_LOG)"; \
+	  exit 1; \
+	fi; \
+	exit $$status
+
 # The project's own checks of a placed or final level (doc/checks.rst)
 CHECK_STAGE ?= 4_place
 export SIM_RUN PNR_RUN SIM_NETLIST_FLAGS
@@ -185,33 +228,77 @@ check-reset:
 check-slvt:
 	DESIGN=$(BUILD)/$(CHECK_STAGE).odb LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_slvt.tcl
 
+# The layer figures need routed wires, so this one reads the final database.
+RC_STAGE ?= 6_final
+.PHONY: check-rc
+check-rc:
+	DESIGN=$(BUILD)/$(RC_STAGE).odb LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_rc.tcl
+
+# Own checks that read sign-off's results of both levels (doc/checks.rst)
+.PHONY: check-flat-timing check-margins check-ir-sum
+check-flat-timing:
+	TECH=$(TECH) $(PNR_RUN) scripts/check_flat_timing.tcl
+
+check-margins:
+	LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_margins.tcl
+
+check-ir-sum:
+	tclsh scripts/check_ir_sum.tcl
+
+# Both levels to GDS, a whole sign-off run of each, lane first, then the
+# project's own checks. Every check runs, and any failure fails the target.
+SIGNOFF_OUT := build/signoff
+LEVEL_CHECKS := check-floorplan check-routed check-slvt check-rc check-scan check-reset check-margins
+
+.PHONY: signoff
+signoff:
+	$(MAKE) lane
+	$(MAKE) top
+	status=0; \
+	$(SIGNOFF) run signoff/valu_lane.toml --out $(SIGNOFF_OUT)/valu_lane || status=1; \
+	$(SIGNOFF) run signoff/valu_top.toml --out $(SIGNOFF_OUT)/valu_top || status=1; \
+	for level in valu_lane valu_top; do \
+	  for check in $(LEVEL_CHECKS); do \
+	    $(MAKE) $$check LEVEL=$$level CHECK_STAGE=6_final || status=1; \
+	  done; \
+	  $(MAKE) equiv LEVEL=$$level EQUIV_NETLIST=build/$$level/8_eco.v || status=1; \
+	done; \
+	$(MAKE) check-flat-timing || status=1; \
+	$(MAKE) check-ir-sum || status=1; \
+	exit $$status
+
 # Landing check: function at both levels, the flow at full size, the early
 # constraint check on each placed level and the floorplan check.
 SIGNOFF ?= signoff
 CI_OUT := build/ci
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
+CI_JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow
-ci: ci-function ci-flow
+# The two function runs and the flow share the machine side by side.
+.PHONY: ci ci-function ci-function-lane ci-function-top ci-flow
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-function-lane ci-function-top ci-flow
 
-ci-function:
-	$(SIGNOFF) run signoff/valu_lane.toml --only $(CI_FUNCTION) --out $(CI_OUT)/valu_lane_function
-	$(SIGNOFF) run signoff/valu_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/valu_top_function
+ci-function: ci-function-lane ci-function-top
+
+ci-function-lane:
+	$(SIGNOFF) run signoff/valu_lane.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/valu_lane_function
+
+ci-function-top:
+	$(SIGNOFF) run signoff/valu_top.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/valu_top_function
 
 ci-flow:
-	$(MAKE) place LEVEL=valu_top
-	$(MAKE) check-floorplan LEVEL=valu_lane
-	$(MAKE) check-floorplan LEVEL=valu_top
-	$(MAKE) check-flow LEVEL=valu_lane STAGE=place
-	$(MAKE) check-flow LEVEL=valu_top STAGE=place
-	$(MAKE) check-slvt LEVEL=valu_lane
-	$(MAKE) check-slvt LEVEL=valu_top
-	$(MAKE) check-reset LEVEL=valu_lane
-	$(MAKE) check-reset LEVEL=valu_top
-	$(MAKE) check-scan LEVEL=valu_lane
-	$(MAKE) check-scan LEVEL=valu_top
-	$(SIGNOFF) run signoff/valu_lane.toml --early build/valu_lane/4_place.def --out $(CI_OUT)/valu_lane_early
-	$(SIGNOFF) run signoff/valu_top.toml --early build/valu_top/4_place.def --out $(CI_OUT)/valu_top_early
+	$(MAKE) finish LEVEL=valu_top
+	status=0; \
+	for level in valu_lane valu_top; do \
+	  for check in check-floorplan check-routed check-slvt check-reset check-scan; do \
+	    $(MAKE) $$check LEVEL=$$level CHECK_STAGE=6_final || status=1; \
+	  done; \
+	  $(MAKE) check-flow LEVEL=$$level STAGE=place || status=1; \
+	  $(MAKE) equiv LEVEL=$$level EQUIV_NETLIST=build/$$level/8_eco.v || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml --early build/$$level/4_place.def --out $(CI_OUT)/$${level}_early || status=1; \
+	done; \
+	exit $$status
 
 # Equivalence of one netlist of the level with its RTL, in build/LEVEL/equiv/STEM.
 # Stages that write no Verilog get it from their database first.
@@ -221,7 +308,7 @@ EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 1200
 EQUIV_HOOK := tools/hooks/equiv_check.sh
 EQUIV_VERILOG_HOOK := tools/hooks/equiv_netlist.tcl
-DATABASE_VERILOG := 4_place 5_cts 6_1_grt 6_2_route
+DATABASE_VERILOG := 4_place 5_cts 6_1_grt 6_2_route 8_eco
 EQUIV_CLOCKS_valu_lane = core_clk
 EQUIV_CLOCKS_valu_top = core_clk mem_clk
 

@@ -32,6 +32,11 @@ load_ff = 3
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["iss_redkind[2]", "iss_redkind[3]"]
+reason = "the issue port carries a reduction kind for each array; the top drives both copies from one register and the lane's reduction reads array 0's copy alone"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
