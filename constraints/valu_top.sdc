@@ -94,6 +94,18 @@ if {$valu_mode eq "flow"} {
   set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }
 
+# Scan data into the lanes. A chain leaves each lane through a lockup latch,
+# which launches on the falling edge, so the path to the next lane chain's
+# scan_in has half a core period. With scan_en at 0 a lane's scan_in reaches
+# no register: the equivalence check of the lane's routed netlist against its
+# RTL, where scan_in is unread, holds with scan_en at 0 and scan_in free
+# (make equiv LEVEL=valu_lane). The lane's timing view keeps the check of
+# that input without the mode, so setup there is left to shift mode.
+if {$valu_mode ne "shift"} {
+  # lane scan inputs: no setup check outside shift mode
+  set_false_path -setup -to [get_pins {u_lane_*/scan_in[*]}]
+}
+
 # Resets are asynchronous inputs. Each asserts without the clock and is
 # released through two flops of its domain, so its delay names the domain's
 # clock only to keep the port constrained.

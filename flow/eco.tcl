@@ -41,10 +41,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Slew and fanout are repaired on the extracted wires, and hold and setup
-# only where extraction finds them short of their margin. Setup repair has
-# the resizer time every net on global-route estimates again, so hold goes
-# first.
+# Slew and fanout are repaired on the extracted wires, and hold only where
+# extraction finds it short of the margin. Setup is left to the global
+# route stage: repaired here, it had the resizer time every net on
+# global-route estimates again and lost 25 ps at the top (r11).
 proc eco_short {delay margin} {
   foreach corner {slow fast} {
     foreach clock [all_clocks] {
@@ -63,9 +63,38 @@ if {[eco_short min $settings(eco,hold_margin)]} {
   repair_timing -hold -hold_margin $settings(eco,hold_margin)
   set_dont_use $tech(dont_use,layout)
 }
-if {[eco_short max $settings(eco,setup_margin)]} {
-  repair_timing -setup -setup_margin $settings(eco,setup_margin)
+
+# Every input port but the clocks meets a buffer first, as the electrical
+# sign-off asks. Most already drive a hold or repair buffer alone.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
 }
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" ||
+      [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    incr port_buffers
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -net [$net getName] -buffer_cell $settings(port_buffer) -location $location \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  }
+}
+puts "eco: $port_buffers input ports given a buffer"
 detailed_placement
 check_placement
 

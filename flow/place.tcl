@@ -44,39 +44,6 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_touch $enable_net
 source flow/scan_enable.tcl
 
-# Every input port meets a buffer first. Synthesis left a few driving logic
-# directly, which the electrical sign-off refuses.
-# Clock ports are left to the tree.
-set block [ord::get_db_block]
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" ||
-      [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    incr port_buffers
-    set buffer [insert_buffer -net [$net getName] -buffer_cell $settings(port_buffer) \
-      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
-    if {[catch {$buffer setDoNotTouch 1}]} {
-      set_dont_touch $buffer
-    }
-  }
-}
-puts "place: $port_buffers input ports given a buffer"
 global_connect
 estimate_parasitics -placement
 repair_design

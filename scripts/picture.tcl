@@ -1,4 +1,4 @@
-# Layout picture of a placed level (openroad with QT_QPA_PLATFORM=offscreen)
+# Layout picture of a level at a stage (openroad with QT_QPA_PLATFORM=offscreen)
 set level $env(LEVEL)
 set build $env(BUILD)
 set lane_dir [file join [file dirname $build] valu_lane]
@@ -18,7 +18,8 @@ if {$level eq "valu_top"} {
 read_def $build/$stage.def
 
 # supply straps hidden
-save_image -resolution 0.1 \
+set resolution [expr {[info exists env(RESOLUTION)] ? $env(RESOLUTION) : 0.1}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $build/$stage.png

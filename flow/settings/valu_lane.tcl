@@ -18,6 +18,7 @@ set settings(bank_channel) 8.0
 set settings(pin_edge) north
 set settings(pin_layer) M5
 set settings(control_pin_tracks) 2
+set settings(pin_depth) 0.384
 set settings(supply_pin_layer) M6
 
 # routing
@@ -55,7 +56,6 @@ set settings(grt,hold_margin) 5
 set settings(route,end_iteration) 64
 
 # ECO on the routed database
-set settings(eco,setup_margin) 20
 set settings(eco,hold_margin) 5
 
 # finish

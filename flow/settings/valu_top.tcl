@@ -60,7 +60,6 @@ set settings(grt,hold_margin) 5
 set settings(route,end_iteration) 64
 
 # ECO on the routed database
-set settings(eco,setup_margin) 20
 set settings(eco,hold_margin) 5
 
 # finish

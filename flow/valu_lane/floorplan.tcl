@@ -157,15 +157,19 @@ foreach pair [lsort -index 0 $keyed] {
 }
 
 # Control pins take every second M5 track (0.048 um), data pins spread
-# over their slice. place_pin moves each onto the nearest free track.
+# over their slice. place_pin moves each onto the nearest free track. The
+# pins reach 0.384 um into the lane, so that the top's router can land its
+# vias on neighbouring pins at different heights.
 set control_w [expr {ceil([llength $control] * $settings(control_pin_tracks) * 0.048)}]
 set control_x0 [expr {$width / 2 - $control_w / 2}]
 
 proc lane_spread {names x0 x1 y layer} {
+  global settings
   set step [expr {($x1 - $x0) / [llength $names]}]
   set x [expr {$x0 + $step / 2}]
   foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary \
+      -pin_size [list 0.024 $settings(pin_depth)]
     set x [expr {$x + $step}]
   }
 }
