@@ -243,7 +243,11 @@ buffers without an output net. The worst path of each clock's group is then
 taken at each corner. A negative slack whose key is the first word of a row
 in ``signoff/pending`` (``flow_<level>_routed_setup_<clock>`` or
 ``flow_<level>_routed_hold_<clock>``) prints ``OPEN`` with its figure and
-does not fail the run. ``PENDING`` names another list.
+does not fail the run. Router violations print ``OPEN`` in the same way
+under ``flow_<level>_routed_drc``. A short stops the extraction and leaves
+the level untimed; the timing lines then print ``OPEN`` only while both
+``flow_<level>_routed_extraction`` and ``flow_<level>_routed_drc`` are
+listed, and fail otherwise. ``PENDING`` names another list.
 
 The target works in ``build/<level>/checks`` (``ROUTED_CHECK_DIR``) and
 writes the whole session to ``check_routed.log`` there. It prints the result

@@ -468,7 +468,14 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   foreach {check delay corner} {setup max slow hold min fast} {
     if {$timing_error ne ""} {
-      result FAIL "$check $name" "no extracted timing: $timing_error"
+      # Extraction stops on a short. That leaves the level untimed, which
+      # is open only while the router's violations are listed too.
+      set key flow_${level}_routed_extraction
+      if {$key in $pending && "flow_${level}_routed_drc" in $pending} {
+        result OPEN "$check $name" "no extracted timing: $timing_error, listed as $key"
+      } else {
+        result FAIL "$check $name" "no extracted timing: $timing_error"
+      }
       continue
     }
     item "$check $name" {
