@@ -190,3 +190,13 @@ for {set s 0} {$s < $settings(slices)} {incr s} {
   lane_spread $names $x0 $x1 $height $settings(pin_layer)
 }
 lane_spread $control $control_x0 [expr {$control_x0 + $control_w}] $height $settings(pin_layer)
+
+# The two rows under the pins are taken out. Their rails meet no strap via
+# beside the pins, and a buffer there dropped 7.6% of the supply (r11).
+set clear [expr {round((ceil($settings(pin_depth) / $row_h) * $row_h) * $dbu)}]
+set top [expr {round($height * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= $top - $clear} {
+    odb::dbRow_destroy $row
+  }
+}
