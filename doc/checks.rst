@@ -154,7 +154,9 @@ A database is read in the layout tool, and a netlist is read as text, so
    DESIGN=build/valu_lane/4_place.odb LEVEL=valu_lane TECH=build/tech $PNR_RUN scripts/check_slvt.tcl
    DESIGN=tests/cases/check_slvt_over_cap.v TECH=build/tech tclsh scripts/check_slvt.tcl
 
-The second line is the bad input, ten cells of which three are SLVT.
+The second line is the bad input, ten cells of which three are SLVT. A share
+over the cap prints ``OPEN`` and does not fail while ``signoff/pending``
+lists it under ``check_slvt_<level>``.
 
 Routed gate
 -----------

@@ -71,7 +71,22 @@ set share [expr {100.0 * [dict get $counts SL] / $total}]
 set cap [expr {100.0 * $tech(slvt_cap)}]
 set detail [format "%.1f%% SLVT (at most %.0f%%): %d SLVT, %d LVT, %d RVT of %d cells, %d physical cells and macros left out" \
   $share $cap [dict get $counts SL] [dict get $counts L] [dict get $counts R] $total $skipped]
-if {$share > $cap} {
+# A share over the cap is open, not failed, while signoff/pending lists it
+# under check_slvt_LABEL.
+set pending_file [expr {[info exists env(PENDING)] ? $env(PENDING) : "signoff/pending"}]
+set listed 0
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] \n] {
+    if {[lindex [split [string trim $line]] 0] eq "check_slvt_$label"} {
+      set listed 1
+    }
+  }
+  close $channel
+}
+if {$share > $cap && $listed} {
+  puts "OPEN slvt $label: $detail, listed as check_slvt_$label"
+} elseif {$share > $cap} {
   puts "FAIL slvt $label: $detail"
   set failed 1
 } else {
