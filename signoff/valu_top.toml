@@ -19,6 +19,20 @@ sdc = ["constraints/valu_top.shift.sdc"]
 name = ["core_clk", "mem_clk"]
 driver = "BUFx8_ASAP7_75t_L"
 
+# Scan ports in functional mode: a fifth of their clock's period outside,
+# chains 16 and 17 on mem_clk and the rest on core_clk.
+[[timing.port]]
+name = ["scan_in[16]", "scan_in[17]", "scan_out[16]", "scan_out[17]"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1481]
+output_ns = [0.0, 0.1481]
+
 # Shift mode has no budget in the limits; the functional ones are kept.
 [[timing.port]]
 name = "*"
