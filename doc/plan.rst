@@ -358,18 +358,24 @@ than the plan's estimate of 140 x 135 um, which had no channels.
 The top places the lanes two by two about a horizontal spine. ``u_lane_0``
 (south-west) and ``u_lane_1`` (south-east) are placed R0, and ``u_lane_2``
 (north-west) and ``u_lane_3`` (north-east) MX, so every lane's pin edge faces
-the spine. The plain channel between west and east lanes is under 8 um. The
-spine is 74.5 um tall: it holds the top's own 7,800 um2 of cells and the
-sixteen buffer macros, which stand at its east end in two rows, the load
+the spine. The plain channel between west and east lanes is 4.32 um. The
+sixteen buffer macros stand at the spine's east end in two rows, the load
 buffer on the north side and the store buffer on the south, each row as four
-back-to-back pairs with their pin edges facing a channel. Dispatch, sequencer
-and completion sit at the spine's west end next to their pins, and the
-reduction tree in the middle between the four lanes' reduction pins. The die is
-280.8 x 342.4 um (run r01).
+back-to-back pairs with their pin edges facing a channel of 8 um. Dispatch,
+sequencer and completion sit at the spine's west end next to their pins, and
+the reduction tree in the middle between the four lanes' reduction pins.
+
+The buffer rows set the spine's height, and the spine's own 4,509 um2 of
+cells would fit in far less. The rows cover the east lanes' pin edges over
+about 100 um, so each row stands 8 um off the lane edge for the wires from
+those pins, and 20 um apart for the wires that run along the spine past the
+buffers. With 2 um to the lanes and 10 um between the rows, global routing
+overflowed by 97,872 tracks (run r08). The spine is 96.12 um tall and the
+die is 260.064 x 396.360 um (run r09).
 
 The core ports enter on the west edge. The L2 ports (1,028 bits) take the
-spine's 74.5 um of the east edge on M4 and M6. On every second track M4 gives
-776 places and M6 gives 582, which is enough.
+spine's 96 um of the east edge on M4 and M6. On every second track M4 gives
+1,001 places and M6 gives 751, which is enough.
 
 Timing budgets
 --------------
@@ -402,6 +408,25 @@ macros 1.0 mW each (16 mW). LVT is the main flavour. SLVT is allowed where
 timing needs it and capped at 28% of instances at each level by the technology
 set-up. The lane routes on M1 to M6 with its supply pins on M6. The top routes
 signals up to M7 and uses M8 and M9 for power only.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 3180ec2 ("Top: reset the completion and
+reduction fields"). The first full pass took both levels to GDS and through
+a whole sign-off run (runs r07 to r11) without calling for an RTL change,
+and the benches reach sign-off's coverage goal of 90% of lines and branches
+at both levels. From here an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit message names it.
+
+Changes since the freeze:
+
+- The lane's five assertions (``lane_issue``, ``lane_port``,
+  ``lane_writeback``) judge a cycle only once the module's reset has acted.
+  Reason: sign-off's gate-level runs of the top (r11) stopped at time 0 on
+  them, since the top drives the lane's reset from a register that starts at
+  any value. The change is confined to simulation (``ifndef SYNTHESIS``), so
+  the netlists are unchanged.
 
 Reference
 ---------

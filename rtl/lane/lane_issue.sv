@@ -385,6 +385,17 @@ module lane_issue
     end
   end
 
-  read_one_entry_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_conflict);
+  // The checks below judge a cycle only once this module's reset has acted:
+  // a level above drives rst_n from a register, which starts at any value.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  read_one_entry_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !read_conflict);
+`endif
 
 endmodule

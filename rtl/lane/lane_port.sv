@@ -52,8 +52,18 @@ module lane_port (
     std_data <= store_capture ? store_line[127:0] : store_high;
 
   // A store read never meets the second half of the one before. Like every
-  // check in the lane, it stays off while the reset from the spine is still
-  // unknown, before the first reset reaches the lane.
-  store_reads_spaced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_capture && store_second));
+  // check in the lane, it judges a cycle only once the lane's reset has
+  // acted: a level above drives rst_n from a register, which starts at any
+  // value.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  store_reads_spaced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(store_capture && store_second));
+`endif
 
 endmodule

@@ -284,8 +284,19 @@ module lane_writeback
     end
   end
 
-  write_one_entry_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_conflict);
-  schedule_matches_arrays: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !schedule_mismatch);
-  load_copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !load_copy_mismatch);
+  // The checks below judge a cycle only once this module's reset has acted:
+  // a level above drives rst_n from a register, which starts at any value.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  write_one_entry_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !write_conflict);
+  schedule_matches_arrays: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !schedule_mismatch);
+  load_copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !load_copy_mismatch);
+`endif
 
 endmodule
