@@ -18,11 +18,138 @@ source $env(TECH)/rc.tcl
 set_dont_use $tech(dont_use,layout)
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
   -clock $settings(grt,clock_min_layer)-$settings(max_layer)
-views_parasitics [views_violations $build/6_2_route_drc.rpt]
+set parasitics [views_parasitics [views_violations $build/6_2_route_drc.rpt]]
 
 with_output_to_variable before_repair {
   puts [views_table {slow fast}]
 }
+
+# SLVT cells give way to their LVT twins until the level's SLVT share is
+# under the target. The clock tree and the repairs of the earlier stages swap
+# cells to SLVT, and nothing there holds them to the cap. A twin has the same
+# outline and pins, so the wires stay. Only cells whose setup slack, on the
+# extracted wires, stays at or above the margin keep the twin: a round swaps
+# the cells of most slack, and takes back every swapped cell that the round
+# left under the margin. Clock cells keep their flavour, since the tree's
+# balance rests on them.
+proc eco_recover_vt {target margin} {
+  global tech
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set physical [list $tech(tap_cell)]
+  foreach cell $tech(fill_cells) {
+    lappend physical $cell [regsub {_ASAP7_75t_L$} $cell $tech(slvt_suffix)]
+  }
+  set total 0
+  set slvt {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || $name in $physical} {
+      continue
+    }
+    incr total
+    if {[string match *$tech(slvt_suffix) $name]} {
+      lappend slvt $inst
+    }
+  }
+  set start [llength $slvt]
+  set need [expr {$start - int(floor($target * $total))}]
+  set swapped_total 0
+  set rounds 0
+  while {$need > 0 && $rounds < 6} {
+    incr rounds
+    set candidates {}
+    foreach inst $slvt {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        continue
+      }
+      set twin [regsub "$tech(slvt_suffix)\$" $master _ASAP7_75t_L]
+      if {[$db findMaster $twin] eq "NULL"} {
+        continue
+      }
+      set clocked 0
+      set worst ""
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isInputSignal]} {
+          continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+          set clocked 1
+          break
+        }
+        set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+          continue
+        }
+        if {[llength [get_property $pin clocks]] > 0} {
+          set clocked 1
+          break
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} {
+          continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {!$clocked && $worst ne "" && $worst >= $margin} {
+        lappend candidates [list $worst $name $master $twin]
+      }
+    }
+    if {![llength $candidates]} {
+      break
+    }
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    set batch [lrange $candidates 0 [expr {min([llength $candidates], int($need * 1.5) + 50) - 1}]]
+    foreach item $batch {
+      lassign $item slack name master twin
+      replace_cell [get_cells $name] [get_lib_cells */$twin]
+    }
+    set back 0
+    foreach item $batch {
+      lassign $item slack name master twin
+      set worst ""
+      foreach pin [get_pins -quiet $name/*] {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set now [get_property $pin slack_max]
+        if {$now ne "" && $now ne "INF" && ($worst eq "" || $now < $worst)} {
+          set worst $now
+        }
+      }
+      if {$worst ne "" && $worst < $margin} {
+        replace_cell [get_cells $name] [get_lib_cells */$master]
+        incr back
+      }
+    }
+    set swapped [expr {[llength $batch] - $back}]
+    incr swapped_total $swapped
+    set need [expr {$need - $swapped}]
+    puts "eco: SLVT recovery round $rounds: [llength $batch] cells to LVT, $back taken back"
+    set kept {}
+    foreach inst $slvt {
+      if {[string match *$tech(slvt_suffix) [[$inst getMaster] getName]]} {
+        lappend kept $inst
+      }
+    }
+    set slvt $kept
+    if {$swapped == 0} {
+      break
+    }
+  }
+  set end [llength $slvt]
+  return [format "SLVT recovery: %d cells to LVT in %d rounds, SLVT share %.1f%% to %.1f%% of %d cells (target %.1f%%, setup margin %s ps)" \
+    $swapped_total $rounds [expr {100.0 * $start / $total}] [expr {100.0 * $end / $total}] $total \
+    [expr {100.0 * $target}] $margin]
+}
+set vt_recovery [eco_recover_vt $settings(eco,slvt_target) $settings(eco,vt_margin)]
+puts "eco: $vt_recovery"
 
 # pins and places of every net, to find the nets that the repair touches
 proc eco_signature {net} {
@@ -56,8 +183,14 @@ proc eco_short {delay margin} {
   }
   return 0
 }
+# Without extraction (a route that left violations) the wires are the
+# global routes again, on which the global-route stage has already repaired
+# slew; repaired a second time there, the top took slew buffers on the
+# dispatch inputs that cost 30 ps of setup (r12).
 global_route -start_incremental
-repair_design
+if {[string match extracted* $parasitics]} {
+  repair_design
+}
 if {[eco_short min $settings(eco,hold_margin)]} {
   unset_dont_use $tech(hold_cells)
   repair_timing -hold -hold_margin $settings(eco,hold_margin)
@@ -147,6 +280,7 @@ puts $report "ECO of $level, $parasitics"
 puts $report ""
 puts $report [views_area]
 puts $report "Nets routed again: $touched. Detailed route: $route_seconds s. Router violations: $violations."
+puts $report "$vt_recovery."
 puts $report ""
 puts $report "Before repair:"
 puts $report $before_repair

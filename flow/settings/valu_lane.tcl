@@ -57,6 +57,10 @@ set settings(route,end_iteration) 64
 
 # ECO on the routed database
 set settings(eco,hold_margin) 5
+# SLVT share after the ECO stage, under the cap of 28% (ps of setup slack
+# that a cell swapped to LVT keeps)
+set settings(eco,slvt_target) 0.265
+set settings(eco,vt_margin) 30
 
 # finish
 set settings(finish,cell_gds) [list $tech(platform)/gds/asap7sc7p5t_28_L_220121a.gds $tech(platform)/gds/asap7sc7p5t_28_SL_220121a.gds]
