@@ -243,6 +243,155 @@ dict for {key iterms} $groups {
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$best getName] [llength $iterms] \
     $best_arrival [dict get $flop_mean $root]]
 }
+# Sign-off holds the registers on port paths to 5% of the period from the
+# clock's mean arrival at all registers. The tree builder balances gated and
+# distant branches only coarsely, so a port register that the tree leaves
+# further than settings(cts,port_skew) from the mean is moved: an early one
+# gets a delay buffer of its own ahead of its clock pin, and a late one on a
+# plain branch is hung on the tree net nearby whose arrival brings it nearest
+# the mean. Scan ports are left out, since shift mode runs at a tenth of the
+# rate.
+proc cts_port_registers {} {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1 -path_delay max] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -path_delay max] {
+    lappend pins [get_full_name [get_property $path startpoint]]
+  }
+  set registers {}
+  foreach pin $pins {
+    if {![regexp {^(.*)/[^/]+$} $pin -> name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    dict set registers $name $inst
+  }
+  return [dict values $registers]
+}
+
+if {[info exists settings(cts,port_skew)]} {
+  estimate_parasitics -placement
+  set port_moves {}
+  set port_checked 0
+  set clock_names [lmap clock [all_clocks] {get_name $clock}]
+  foreach clock $clock_names {
+    set port_mean($clock) [mean_clock_arrival $clock slow]
+  }
+  set delay_cells $settings(cts,port_delay_cells)
+  foreach inst [cts_port_registers] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [cts_root [$iterm getNet]] root plain
+      if {$root ni $clock_names} {
+        continue
+      }
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins $pin_name]
+      set arrival [cts_arrival slow $root $pin]
+      if {$arrival eq ""} {
+        continue
+      }
+      incr port_checked
+      set off [expr {$arrival - $port_mean($root)}]
+      if {abs($off) <= $settings(cts,port_skew)} {
+        continue
+      }
+      if {$off < 0} {
+        # early: a delay buffer of its own, the one that lands nearest the mean
+        lassign [$inst getLocation] x y
+        set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name port_skew -net_name port_skew_net]
+        set buffer_name [get_full_name $buffer]
+        [[[$block findInst $buffer_name] findITerm Y] getNet] setSigType CLOCK
+        set best ""
+        set best_error 1e30
+        foreach cell $delay_cells {
+          replace_cell [get_cells $buffer_name] [get_lib_cells */$cell]
+          estimate_parasitics -placement
+          set now [cts_arrival slow $root $pin]
+          if {$now ne "" && abs($now - $port_mean($root)) < $best_error} {
+            set best_error [expr {abs($now - $port_mean($root))}]
+            set best $cell
+            set best_arrival $now
+          }
+        }
+        replace_cell [get_cells $buffer_name] [get_lib_cells */$best]
+        lappend port_moves [format "%s: %.1f ps early, %s ahead of it, now %.1f ps from the mean" \
+          $pin_name [expr {-$off}] $best [expr {$best_arrival - $port_mean($root)}]]
+      } elseif {$plain} {
+        # late: the nearby plain tree net that lands nearest the mean
+        set from [$iterm getNet]
+        lassign [$inst getLocation] x y
+        set ranked {}
+        foreach candidate [dict get $tree_nets $root] {
+          lassign $candidate cx cy net name
+          set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+          if {$distance > $settings(cts,port_reach) || $net eq $from} {
+            continue
+          }
+          set driven [cts_arrival slow $root [get_pins $name/Y]]
+          if {$driven ne "" && $driven < $arrival} {
+            lappend ranked [list [expr {abs($driven - $port_mean($root)) + 0.5 * $distance}] $net]
+          }
+        }
+        set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$settings(cts,macro_tries) - 1}]]
+        set best $from
+        set best_error [expr {abs($off)}]
+        set best_arrival $arrival
+        foreach entry $ranked {
+          set net [lindex $entry 1]
+          $iterm disconnect
+          $iterm connect $net
+          estimate_parasitics -placement
+          set now [cts_arrival slow $root $pin]
+          if {$now ne "" && abs($now - $port_mean($root)) < $best_error} {
+            set best_error [expr {abs($now - $port_mean($root))}]
+            set best $net
+            set best_arrival $now
+          }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        lappend port_moves [format "%s: %.1f ps late, on %s, now %.1f ps from the mean" \
+          $pin_name $off [$best getName] [expr {$best_arrival - $port_mean($root)}]]
+      } else {
+        lappend port_moves [format "%s: %.1f ps late behind a clock gate, left" $pin_name $off]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set port_summary [format "Port registers: %d clock pins checked against %s ps of the mean, %d moved" \
+    $port_checked $settings(cts,port_skew) [llength $port_moves]]
+  puts "cts: $port_summary"
+  foreach line $port_moves {
+    puts "cts:   $line"
+  }
+}
+
 global_connect
 detailed_placement
 
@@ -322,6 +471,13 @@ puts $report "Clock tree timing of $level, estimated parasitics"
 puts $report ""
 puts $report [views_area]
 puts $report ""
+if {[info exists port_summary]} {
+  puts $report "$port_summary:"
+  foreach line $port_moves {
+    puts $report "  $line"
+  }
+  puts $report ""
+}
 puts $report "Clock latency in ps, flops and macro clock pins:"
 puts $report [join $lines \n]
 puts $report ""

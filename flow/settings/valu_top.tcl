@@ -49,6 +49,13 @@ set settings(cts,macro_lead) 80
 set settings(cts,macro_reach) 80
 set settings(cts,macro_tries) 10
 set settings(cts,hold_margin) 8
+# Registers on port paths: at most this far from the clock's mean arrival
+# after the tree (sign-off allows 37 ps at 740.7 ps), the delay buffers that
+# may go ahead of an early one, and how far a late one may reach for an
+# earlier tree net, in um
+set settings(cts,port_skew) 20
+set settings(cts,port_delay_cells) {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+set settings(cts,port_reach) 40
 
 # global route
 set settings(grt,clock_min_layer) M4
