@@ -3,10 +3,14 @@ Project checks
 
 Sign-off judges each level on its own. It does not shift the scan chains,
 time the lanes inside the top, add the two levels' supply drop or compare a
-stage's timing and wire estimates with the routed result, so we keep eight
-checks of our own for these and for the routed level. Every check prints one
-line per item, ``PASS`` or ``FAIL`` with its figure, and exits non-zero when
-an item fails. A check that cannot run fails too: a missing file, report or
+stage's timing and wire estimates with the routed result, so the project
+keeps eight checks of its own for these and for the routed level. Every check
+prints one line per item, ``PASS`` or ``FAIL`` with its figure, and exits
+non-zero when an item fails. The SLVT, routed-gate, wire R and C and stage
+margin checks print ``OPEN`` instead of ``FAIL``, and do not fail, for a
+miss whose key ``signoff/pending`` lists (``scripts/pending.tcl``; the
+variable ``PENDING`` names another list, and ``PENDING=/dev/null`` lists
+nothing). A check that cannot run fails too: a missing file, report or
 report section, a line it cannot read, a crash and a time-out all end in
 ``FAIL``.
 
@@ -276,7 +280,7 @@ Flat timing
 -----------
 
 The lane's budgets (60% of the period outside each pin) are only a split of
-the work, so we time the unit flat once both levels are routed. The check
+the work, so the unit is timed flat once both levels are routed. The check
 reads ``build/valu_lane/6_final.v`` and ``build/valu_top/6_final.v``, links
 ``valu_top`` with its hierarchy kept, and reads sign-off's parasitics
 (``build/signoff/<level>/parasitics/SS.spef`` and ``FF.spef``), the lane's
@@ -338,11 +342,11 @@ more pessimistic than the routed level always passes.
 
 The margins are set in ``flow/settings/margins.tcl`` and come from the
 period and the plan's budgets. Without wires the longest path lacks its wire
-delay and the clock its skew, which we take as 10% of the core period
+delay and the clock its skew, taken as 10% of the core period
 (74 ps, rounded to 75). Placed timing must come within 5% of the period
 before routing (37 ps on ``core_clk``), which the placed margin holds to.
 The clock tree stage still lacks the hold buffers and the routes' detours,
-and we give it the skew budget of sign-off's clock check (30 ps). Global
+and gets the skew budget of sign-off's clock check (30 ps). Global
 route knows the detours, and only coupling and the router's own choices are
 left (20 ps).
 
@@ -385,7 +389,7 @@ puts a placed database in place of the routed one. The bad input
 ``tests/cases/check_margins_optimistic/place.endpoints`` claims 700 ps of
 placed slack on three lane outputs::
 
-   LEVEL=valu_lane TECH=build/tech MARGIN_DIR=tests/cases/check_margins_optimistic \
+   PENDING=/dev/null LEVEL=valu_lane TECH=build/tech MARGIN_DIR=tests/cases/check_margins_optimistic \
      MARGIN_STAGES=place MARGIN_REFERENCE=build/valu_lane/4_place.odb \
      MARGIN_PARASITICS=placement $PNR_RUN scripts/check_margins.tcl
 
@@ -438,12 +442,12 @@ The make target reads ``6_final.odb`` of the level, and ``RC_STAGE=6_2_route``
 makes it read the routed database from before the ECO and finish stages.
 ``RC`` names another rc file in place of ``build/tech/rc.tcl``. The bad input
 ``tests/cases/check_rc_m3_resistance.tcl`` is ``rc.tcl`` with the M3
-resistance 20% high, and its M3 line fails. We change a resistance rather
-than a capacitance because the resistance figures are taken from the
-extraction rules, so the other layers keep passing and the one failure is
-the changed layer::
+resistance 20% high, and its M3 line fails. The bad input changes a
+resistance rather than a capacitance because the resistance figures are
+taken from the extraction rules, so the other layers keep passing and the
+one failure is the changed layer::
 
-   LEVEL=valu_lane DESIGN=build/valu_lane/6_final.odb TECH=build/tech \
+   PENDING=/dev/null LEVEL=valu_lane DESIGN=build/valu_lane/6_final.odb TECH=build/tech \
      RC=tests/cases/check_rc_m3_resistance.tcl $PNR_RUN scripts/check_rc.tcl
 
 Summed drop

@@ -20,7 +20,7 @@ The path is the array's stage 1: seven gates of operand selection (the
 element and sub-word choice for wide multiplies and FP32) in front of the
 8 x 8 carry-save tree. Placement ran no timing repair at all, so the gates
 were still at their synthesized sizes with estimated wires that are now
-longer. We added a setup repair after legalization and a second legalization.
+longer. r02 adds a setup repair after legalization and a second legalization.
 Hold is left to the clock tree stage, where the real clock arrivals are known.
 
 .. list-table::

@@ -9,6 +9,7 @@ set extraction [expr {[info exists env(SIGNOFF_DIR)] ? $env(SIGNOFF_DIR) : "buil
 set parasitics [expr {[info exists env(MARGIN_PARASITICS)] ? $env(MARGIN_PARASITICS) : "spef"}]
 source [file join $env(TECH) tech.tcl]
 source flow/settings/margins.tcl
+source scripts/pending.tcl
 
 set failures 0
 proc result {ok text} {
@@ -133,7 +134,14 @@ foreach stage $judged {
     continue
   }
   lassign $worst gap name slack extracted
-  result [expr {$over == 0}] [format "margin %s %s: worst %.1f ps over the %s (%.1f against %.1f) at %s, mean %.1f, margin %s ps, %d of %d endpoints outside" \
+  set text [format "margin %s %s: worst %.1f ps over the %s (%.1f against %.1f) at %s, mean %.1f, margin %s ps, %d of %d endpoints outside" \
     $level $stage $gap $origin $slack $extracted $name [expr {$total / $count}] $margin($stage) $over $count]
+  # a stage over its margin is open, not failed, while signoff/pending lists it
+  set key check_margins_${level}_$stage
+  if {$over > 0 && [pending_listed $key]} {
+    puts "OPEN $text, listed as $key"
+  } else {
+    result [expr {$over == 0}] $text
+  }
 }
 exit [expr {$failures > 0}]

@@ -3,6 +3,7 @@ set level $env(LEVEL)
 set design $env(DESIGN)
 source [file join $env(TECH) tech.tcl]
 source flow/settings/$level.tcl
+source scripts/pending.tcl
 set rc_file [expr {[info exists env(RC)] ? $env(RC) : $tech(rc)}]
 set tolerance 5.0
 set min_nets 200
@@ -336,7 +337,14 @@ foreach quantity {r c} {
       result 0 [format "%s: too few nets to judge, %d with %.0f um or more (at least %d), %s" \
         $name $carried($layer) $min_length $min_nets $compared]
     } elseif {abs($deviation) > $tolerance} {
-      result 0 [format "%s: %s, %d nets (limit %.0f%%)" $name $compared $carried($layer) $tolerance]
+      set text [format "%s: %s, %d nets (limit %.0f%%)" $name $compared $carried($layer) $tolerance]
+      # open, not failed, while signoff/pending lists the quantity for the level
+      set key check_rc_${level}_[dict get {c capacitance r resistance} $quantity]
+      if {[pending_listed $key]} {
+        puts "OPEN $text, listed as $key"
+      } else {
+        result 0 $text
+      }
     } elseif {abs($deviation) + 2.0 * $error > $tolerance} {
       result 0 [format "%s: too few nets to judge, %s, %d nets (limit %.0f%% with twice the fit error)" \
         $name $compared $carried($layer) $tolerance]

@@ -73,17 +73,8 @@ set detail [format "%.1f%% SLVT (at most %.0f%%): %d SLVT, %d LVT, %d RVT of %d 
   $share $cap [dict get $counts SL] [dict get $counts L] [dict get $counts R] $total $skipped]
 # A share over the cap is open, not failed, while signoff/pending lists it
 # under check_slvt_LABEL.
-set pending_file [expr {[info exists env(PENDING)] ? $env(PENDING) : "signoff/pending"}]
-set listed 0
-if {[file exists $pending_file]} {
-  set channel [open $pending_file]
-  foreach line [split [read $channel] \n] {
-    if {[lindex [split [string trim $line]] 0] eq "check_slvt_$label"} {
-      set listed 1
-    }
-  }
-  close $channel
-}
+source scripts/pending.tcl
+set listed [pending_listed check_slvt_$label]
 if {$share > $cap && $listed} {
   puts "OPEN slvt $label: $detail, listed as check_slvt_$label"
 } elseif {$share > $cap} {
