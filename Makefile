@@ -46,6 +46,8 @@ LANE_LEF := build/valu_lane/valu_lane.lef
 # A stage runs again only when the content of its inputs or settings changes,
 # never because of file dates. Its stamp holds the sha256 of both, and
 # FORCE=STAGE (tech, synth, floorplan ..) runs that one stage regardless.
+# The constraints that synthesis passes on count among the inputs of every
+# layout stage.
 # $(call staged,LABEL,STAMP,INPUT FILES,SETTINGS,OUTPUT FILES,LOG,COMMAND)
 define staged
 @mkdir -p $(dir $(2)) $(dir $(6))
@@ -98,7 +100,7 @@ synth: tech $(SYNTH_NEEDS_$(LEVEL))
 # copy. Where a stage script writes no DEF, the hook writes it from the database.
 # $(call layout_stage,STAGE,FILE STEM,INPUT FILE,EXTRA INPUTS)
 define layout_stage
-	$(call staged,$(1) $(LEVEL),$(BUILD)/.$(1).sha,$(call stage_scripts,$(1)) $(TECH_FILES) $(3) $(4),$(PNR_VERSION) $(THREADS),\
+	$(call staged,$(1) $(LEVEL),$(BUILD)/.$(1).sha,$(call stage_scripts,$(1)) $(TECH_FILES) $(BUILD)/1_synth.sdc $(3) $(4),$(PNR_VERSION) $(THREADS),\
 	  $(BUILD)/$(2).odb $(BUILD)/$(2).def,$(LOGS)/$(1).log,\
 	  $(PNR_RUN) flow/$(1).tcl && \
 	  { [ -f $(BUILD)/$(2).def ] || STAGE_ODB=$(BUILD)/$(2).odb STAGE_DEF=$(BUILD)/$(2).def $(PNR_RUN) $(PNR_DEF_HOOK); })
@@ -145,7 +147,7 @@ FINISH_INPUTS_valu_lane =
 FINISH_INPUTS_valu_top = $(LANE_LEF) build/valu_lane/6_final.gds
 
 finish: $(FINISH_NEEDS)
-	$(call staged,finish $(LEVEL),$(BUILD)/.finish.sha,$(call stage_scripts,finish) flow/finish_gds.py $(TECH_FILES) $(BUILD)/$(FINISH_FROM).odb $(FINISH_INPUTS_$(LEVEL)),$(PNR_VERSION) $(THREADS) $(FINISH_FROM),\
+	$(call staged,finish $(LEVEL),$(BUILD)/.finish.sha,$(call stage_scripts,finish) flow/finish_gds.py $(TECH_FILES) $(BUILD)/1_synth.sdc $(BUILD)/$(FINISH_FROM).odb $(FINISH_INPUTS_$(LEVEL)),$(PNR_VERSION) $(THREADS) $(FINISH_FROM),\
 	  $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v,$(LOGS)/finish.log,\
 	  FINISH_FROM=$(FINISH_FROM) $(PNR_RUN) flow/finish.tcl)
 
@@ -158,7 +160,7 @@ abstract-lane:
 	$(MAKE) abstract LEVEL=valu_lane
 
 abstract: finish
-	$(call staged,abstract $(LEVEL),$(BUILD)/.abstract.sha,$(call stage_scripts,abstract) $(TECH_FILES) $(BUILD)/6_final.odb,$(PNR_VERSION) $(THREADS),\
+	$(call staged,abstract $(LEVEL),$(BUILD)/.abstract.sha,$(call stage_scripts,abstract) $(TECH_FILES) $(BUILD)/1_synth.sdc $(BUILD)/6_final.odb,$(PNR_VERSION) $(THREADS),\
 	  $(BUILD)/$(LEVEL).lef $(ABSTRACT_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib),$(LOGS)/abstract.log,\
 	  for corner in $(ABSTRACT_CORNERS); do CORNER=$$corner $(PNR_RUN) flow/abstract.tcl || exit 1; done)
 

@@ -108,9 +108,13 @@ if {$valu_mode ne "shift"} {
 
 # Resets are asynchronous inputs. Each asserts without the clock and is
 # released through two flops of its domain, so its delay names the domain's
-# clock only to keep the port constrained.
-set_input_delay {*}$core_clocked 0 [get_ports core_rst_n]
-set_input_delay {*}$mem_clocked 0 [get_ports mem_rst_n]
+# clock only to keep the port constrained. It counts from the clock's edge
+# and not from the registers' mean arrival, so that the bounds below run
+# from the pin: from the mean arrival (about 400 ps at SS) the handshake
+# outputs, which fall with the reset, had less than nothing left of their
+# 370 ps output budget (r12).
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock mem_clk 0 [get_ports mem_rst_n]
 # core_rst_n: a bound of one core period from the pin
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # core_rst_n: no hold check on an asynchronous input
