@@ -104,7 +104,7 @@ modes = ["func"]
 reason = "a reset's assertion reaches the synchronous clears of its own domain only through the clear-to-output arc of that domain's reset synchronizer; the release comes two flops later on the clock, and the bench asserts each reset alone in mid-traffic (test=core_reset, test=mem_reset)"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_lane_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after placement; the RTL ties scan_out and the lanes' scan inputs low"
