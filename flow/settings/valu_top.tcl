@@ -7,6 +7,10 @@ set settings(max_channel) 8.0
 
 # buffer macros
 set settings(macro_halo) 2.0
+# the core grid's halo about the buffer macros, inside the rows' keep-out
+set settings(pdn,macro_halo) 1.0
+# pitch of the M5 straps over the buffer macros
+set settings(pdn,buffer_m5_pitch) 1.35
 set settings(buffer_channel) 8.0
 set settings(lane_gap) 8.0
 set settings(middle) 20.0

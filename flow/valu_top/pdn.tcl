@@ -26,10 +26,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -macro -cells valu_lane -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
-# line buffers: VDD and VSS bars on M4, crossed by M5 straps
+# line buffers: VDD and VSS bars on M4, crossed by M5 straps. The core grid
+# gives way to them over a halo narrower than the rows' keep-out: with the
+# keep-out's 2 um, the core's M5 straps stopped short of the first rails
+# beside each buffer row, which then had no via over 90 um and dropped 2.5%
+# of VDD and 3.7% of VSS in sign-off (r12d).
 define_pdn_grid -name buffers -macro -cells $tech(macro) -voltage_domains CORE -grid_over_pg_pins \
-  -halo [list $settings(macro_halo) $settings(macro_halo) $settings(macro_halo) $settings(macro_halo)]
-add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+  -halo [lrepeat 4 $settings(pdn,macro_halo)]
+# At 2.7 um, as in the lane, the buffers dropped 12 to 16 mV against 2 to 4 mV
+# for the cells beside them (r12e); the straps stand twice as dense.
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch $settings(pdn,buffer_m5_pitch) -offset 0.6
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
 
