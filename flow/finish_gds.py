@@ -43,5 +43,10 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(gds_file)
+# No time stamp, so that the same layout gives the same file, and a level's
+# GDS keeps the identity that its own sign-off run recorded.
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print("finish_gds: wrote %s, top cell %s, %d cells" % (gds_file, top.name, layout.cells()))
