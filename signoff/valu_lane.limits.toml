@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.022]
 # register-file macros
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+
+# outline at the partitions' starting utilization of 66%:
+# 127.872 x 150.120 um = 19,196 um2
+[[goal]]
+figure = "die_area_um2"
+max = 19200

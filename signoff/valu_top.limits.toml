@@ -68,3 +68,9 @@ macro_mw.fakeregfile_64x64 = 1.0
 figure = "int8_macs_per_array_cycle"
 value = "bench_int8_macs_per_cycle / bench_arrays"
 min = 16
+
+# outline of four lanes at 66% starting utilization, two by two about the
+# spine, with a 4.32 um channel: 260.064 x 396.360 um = 103,079 um2
+[[goal]]
+figure = "die_area_um2"
+max = 103100
