@@ -1,0 +1,772 @@
+Grosbeak-VALU integration
+=========================
+
+``valu_top`` is a hard block of 260.064 x 396.360 um (r12f) that the DSP
+places as one macro. It holds four copies of the lane partition
+``valu_lane`` two by two about a horizontal spine, the dispatch stage,
+sequencer and completion queue at the spine's west end, the reduction tree in
+its middle, and the load and store buffers (sixteen ``fakeregfile_64x64``
+macros) at its east end. The dispatch-side ports enter on the west edge and
+the L2 ports on the east edge. The unit runs on two asynchronous clocks, each
+with its own reset. Its behaviour at the ports is described in *Grosbeak-VALU
+interface* (``doc/interface.rst``), and this note gives what the DSP needs to
+place, time, supply and test it.
+
+Periods, budgets and limits come from the constraints and from *Grosbeak-VALU
+plan* (``doc/plan.rst``) and are marked as planned. Measured figures come
+from the last whole sign-off runs, r12 for the lane and r12f for the top
+(``runs/README.rst``), and name their run. The lane is signed off. The top
+is not, because its r12f run ends in ``SIGNOFF FAIL`` on ir and drc with
+routing, lvs, slack and electrical open (see `Open items`_). This note was
+written from the repository, the build of those runs and their sign-off
+reports. No tool was run for it.
+
+Ports and budgets
+-----------------
+
+Each budget below is the time left to the DSP outside the unit. It counts
+from the mean arrival of the clock at the unit's registers, not from the
+clock port. An input must be valid at its pin the budget after that arrival,
+and an output is valid at its pin the budget ahead of the next arrival. The
+minimum delay is 0 on all ports, so hold is timed with nothing outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - outside (ps, planned)
+   * - ``op_valid``, ``op_data``
+     - 1, 64
+     - in
+     - ``core_clk``
+     - 330
+   * - ``op_ready``
+     - 1
+     - out
+     - ``core_clk``
+     - 370
+   * - ``cmp_valid``, ``cmp_thread``, ``cmp_tag``, ``cmp_status``
+     - 1, 2, 8, 4
+     - out
+     - ``core_clk``
+     - 370
+   * - ``red_valid``, ``red_data``, ``red_thread``, ``red_tag``
+     - 1, 64, 2, 8
+     - out
+     - ``core_clk``
+     - 370
+   * - ``red_ready``
+     - 1
+     - in
+     - ``core_clk``
+     - 370
+   * - ``ld_valid``, ``ld_data``
+     - 1, 512
+     - in
+     - ``mem_clk``
+     - 500
+   * - ``ld_ready``
+     - 1
+     - out
+     - ``mem_clk``
+     - 500
+   * - ``st_valid``, ``st_data``
+     - 1, 512
+     - out
+     - ``mem_clk``
+     - 500
+   * - ``st_ready``
+     - 1
+     - in
+     - ``mem_clk``
+     - 500
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 16, 16
+     - in, out
+     - ``core_clk``
+     - 148.1 (a fifth of the period), 2,000 in shift mode
+   * - ``scan_in[17:16]``, ``scan_out[17:16]``
+     - 2, 2
+     - in, out
+     - ``mem_clk``
+     - 200, 2,000 in shift mode
+   * - ``core_rst_n``, ``mem_rst_n``
+     - 1, 1
+     - in
+     - asynchronous
+     - see `Resets`_
+   * - ``scan_en``, ``scan_mode``
+     - 1, 1
+     - in
+     - static
+     - see `Test mode and scan chains`_
+   * - ``core_clk``, ``mem_clk``
+     - 1, 1
+     - in
+     -
+     - see `Clocks`_
+
+The functional ports keep their budgets in shift mode. Two groups of bits
+are idle: ``cmp_status[3:2]`` are always 0, and ``op_data[29:0]`` are reserved
+and not read.
+
+Every output comes from a register, except ``op_ready``, ``cmp_valid``,
+``red_valid``, ``ld_ready`` and ``st_valid``, which pass an AND gate with
+their domain's reset after the register so that they fall as soon as the
+reset is asserted. Every input but the two clocks drives only buffers inside
+the unit. The constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input,
+a ``BUFx8_ASAP7_75t_L`` driving each clock port, 5 fF on each output and at
+most 150 ps of transition anywhere.
+
+Clock latency
+~~~~~~~~~~~~~
+
+Once the clock trees are built, the constraints take each budget from the
+clocks' mean arrival at the registers (``at_mean_arrival`` in
+``constraints/valu_top.sdc``). Before that the same calls give the plain
+clock, and the budgets count from the edge at the port. The DSP should
+therefore see each clock port as a sink with the insertion delay below and
+balance its tree to it. For example, a DSP register that sees
+``core_clk`` together with the unit's registers has 330 ps at SS for its
+clock to output and the wire to ``op_data``. If it sees the edge 50 ps
+earlier, it has 380 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival at the registers, SS / TT / FF (ps, r12f)
+     - port registers (r12f)
+     - farthest port register from the mean at SS (ps, r12f)
+     - limit (ps, planned)
+   * - ``core_clk``
+     - 391.5 / 288.7 / 229.9
+     - 681
+     - 18.3
+     - 37.0 (5% of the period)
+   * - ``mem_clk``
+     - 269.4 / 200.2 / 161.4
+     - 1,043
+     - 10.0
+     - 50.0
+
+These figures are from the clocks check of r12f's second whole sign-off
+run. The run's report holds them, but the printed excerpt in
+``runs/signoff_valu_top.txt`` does not show them.
+
+Pins
+~~~~
+
+The dispatch-side ports, both clocks, both resets and the test ports lie on
+the west edge, and the L2 ports (``ld_*``, ``st_*``) on the east edge. Both
+groups sit within the spine's span, from y = 150.12 to 246.24 um, on M4 and
+M6 (r12f). The pin placer orders them in each build, so their positions must
+be taken from the final layout of the build that is delivered.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (planned)
+     - uncertainty, setup / hold (planned)
+     - shift mode
+     - drives
+   * - ``core_clk``
+     - 740.7 ps (1.35 GHz)
+     - 22 / 8 ps
+     - 10 ns
+     - the lanes, dispatch, sequencer, reduction, completion, the read side
+       of the load buffer and the write side of the store buffer
+   * - ``mem_clk``
+     - 1,000 ps (1.0 GHz)
+     - 30 / 8 ps
+     - 10 ns
+     - the ``ld_*`` and ``st_*`` ports, the write side of the load buffer
+       and the read side of the store buffer
+
+The two clocks are asynchronous. The unit relies on no ratio or phase
+between them, but only the two periods above have been timed. The corners
+are SS at 0.63 V and 100 C, TT and FF, with 5% of on-chip variation on
+cells and wires. The clock transition at the registers is at most 29.5 ps at
+TT (r12f).
+
+Crossings
+~~~~~~~~~
+
+Apart from the line data in the buffer macros, signals cross between the
+domains only in the places below. Each enters the other domain at the first
+flop of a ``valu_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - synchronizer
+     - flops
+   * - load buffer write pointer (Gray code, 7 bits)
+     - ``mem_clk``
+     - ``core_clk``
+     - ``u_load_buffer.u_write_sync``
+     - 3
+   * - load buffer read pointer
+     - ``core_clk``
+     - ``mem_clk``
+     - ``u_load_buffer.u_read_sync``
+     - 3
+   * - store buffer write pointer
+     - ``core_clk``
+     - ``mem_clk``
+     - ``u_store_buffer.u_write_sync``
+     - 3
+   * - store buffer read pointer
+     - ``mem_clk``
+     - ``core_clk``
+     - ``u_store_buffer.u_read_sync``
+     - 3
+   * - core domain in reset (``core_in_reset``)
+     - ``core_clk``
+     - ``mem_clk``
+     - ``u_core_in_reset_sync``
+     - 2
+   * - memory domain in reset (``mem_in_reset``)
+     - ``mem_clk``
+     - ``core_clk``
+     - ``u_mem_in_reset_sync``
+     - 2
+   * - load enable (the abort state ended)
+     - ``core_clk``
+     - ``mem_clk``
+     - ``u_load_enable_sync``
+     - 2
+
+The path into each first flop is bounded to the shorter period (740.7 ps)
+from the launching clock, without clock latency, so the bits of one pointer
+arrive within one update of each other. Hold is not checked there. Because
+the pointers pass three flops and the reset levels two, each side sees the
+far domain's reset no later than the pointer that this reset cleared. The
+line data itself crosses inside the buffer macros, which write on one clock
+and read on the other. Their timing view has no arc from ``wclk`` to
+``rdata_out``, so no timed path crosses them, and a line is read only after
+its pointer has passed three flops of the reading clock. Sign-off's crossing
+check passed on the top (7 of 7 items, r12f). It checks structure only, and
+the Gray coding is checked by the bench (*Testbenches*, "Top bench").
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+     - clears
+   * - ``core_rst_n``
+     - asynchronous, and ``op_ready``, ``cmp_valid`` and ``red_valid`` fall
+       at once
+     - after two ``core_clk`` flops (``u_core_reset_sync``). The lanes leave
+       reset one cycle later, through a spine register.
+     - operations in flight, write counts, the threads' configurations and
+       the completion and reduction queues. Both buffers are emptied and the
+       abort state is set. Vector registers keep their contents, which are
+       then unknown.
+   * - ``mem_rst_n``
+     - asynchronous, and ``ld_ready`` and ``st_valid`` fall at once
+     - after two ``mem_clk`` flops (``u_mem_reset_sync``)
+     - the memory side of both buffers. Both buffers are emptied and the
+       abort state is set, while the core domain keeps running.
+
+Both resets are active low and must be held for at least eight cycles of each
+running clock. At power-up both are asserted together, and they may be
+released in either order. The handshake outputs are gated by a second
+synchronizer in each domain (``u_core_gate_sync``, ``u_mem_gate_sync``),
+because the main one drives all synchronous resets of its domain through a
+deep buffer tree.
+
+The constraints time each reset from its clock's edge and bound it to one
+period from the pin (740.7 and 1,000 ps), without a hold check. The DSP
+therefore needs no timing relation between a reset and its clock. A reset of
+one domain reaches the other only as a level through two flops, so a core
+reset can leave ``ld_ready`` high for up to three ``mem_clk`` cycles after
+``core_rst_n`` falls, and lines taken in that window are dropped with the
+buffer. ``st_valid`` can fall without a transfer, but only while a reset is
+asserted, and the L2 must allow for that. With ``scan_mode`` at 1 the
+synchronizers are bypassed and each reset pin drives its domain directly.
+
+Restart
+~~~~~~~
+
+Each reset, at power-up too, leaves the unit in the load and store abort
+state. In it ``ld_ready`` is low, and each ``LOAD`` and ``STORE`` that
+reaches issue completes at once with status 1 and no effect. The unit,
+dispatch and the L2 leave that state together at one point of the operation
+stream:
+
+1. After a reset of either domain, the L2 drops every line transfer that was
+   outstanding at the reset.
+2. Once the L2 has dropped them, dispatch sends a restart packet. This is a
+   configuration word with bits 63 and 52 set, whose other fields are ignored
+   and which produces no completion.
+3. The packet waits at issue, in stream order, while the core domain still
+   sees the memory domain in reset and until both buffers have emptied. The
+   operations behind it wait too.
+4. At issue it ends the abort state. The load enable reaches ``mem_clk``
+   through two flops, ``ld_ready`` rises, and loads and stores run normally
+   again.
+
+The packet may be sent while the memory reset is still asserted, and it then
+waits at issue until the release.
+
+A reset of the memory domain alone does not stop the core domain. A ``LOAD``
+that was waiting at issue completes with status 1 and leaves its register
+unchanged, and one that had issued completes normally with status 0. A
+``STORE`` issued before the core domain saw the reset completes with status
+0, and a later one with status 1. Load lines accepted but not yet taken by a
+``LOAD`` are dropped. Store lines still in the buffer may be dropped even
+though their ``STORE`` completed with status 0, so after a reset ``st_*``
+carries the expected lines in order, with a gap at most where the reset
+fell. The full rules are in *Grosbeak-VALU interface*, "Resets", and the
+cases behind them in *Design review*, rows 7, 15, 16, 23 and 24. The bench
+runs ``test=core_reset``, ``test=mem_reset`` and ``test=powerup`` cover them
+(*Testbenches*, "Top bench").
+
+Test mode and scan chains
+-------------------------
+
+The unit has full scan with the kit's SDFH flops, 43,109 of them on 18
+chains (r12f). Only the eight flops of the four reset synchronizers are left
+off, since no scan flop in the kit has an asynchronous reset. The clock gates
+take ``scan_en`` as their test enable, so gated registers shift too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clock ports
+     - resets
+   * - functional
+     - 0
+     - 0
+     - 740.7 ps and 1,000 ps
+     - through the synchronizers
+   * - shift
+     - 1
+     - 1
+     - 10 ns on each
+     - straight from the pins, held high
+
+Chains 0 to 15 shift on ``core_clk`` and chains 16 and 17 on ``mem_clk``. No
+chain crosses between the clocks, so both test clocks may come from one
+source. Each ``core_clk`` chain runs through two chains of one lane, and a
+lockup latch (``DLLx1_ASAP7_75t_L``, 32 in all) sits at each lane
+``scan_out``. The latch passes its bit in the low half of the clock and adds
+no cycle. Every SDFH flop inverts, so a chain of odd length returns its input
+inverted. No chain ends on the first flop of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - lane chains
+     - length (flops, r12f)
+     - output
+   * - 0
+     - ``core_clk``
+     - ``u_lane_0`` 0 and 1
+     - 2,591
+     - inverted
+   * - 1
+     - ``core_clk``
+     - ``u_lane_0`` 2 and 3
+     - 2,593
+     - inverted
+   * - 2
+     - ``core_clk``
+     - ``u_lane_0`` 4 and 5
+     - 2,593
+     - inverted
+   * - 3
+     - ``core_clk``
+     - ``u_lane_0`` 6 and 7
+     - 2,593
+     - inverted
+   * - 4
+     - ``core_clk``
+     - ``u_lane_1`` 0 and 1
+     - 2,591
+     - inverted
+   * - 5
+     - ``core_clk``
+     - ``u_lane_1`` 2 and 3
+     - 2,593
+     - inverted
+   * - 6
+     - ``core_clk``
+     - ``u_lane_1`` 4 and 5
+     - 2,593
+     - inverted
+   * - 7
+     - ``core_clk``
+     - ``u_lane_1`` 6 and 7
+     - 2,593
+     - inverted
+   * - 8
+     - ``core_clk``
+     - ``u_lane_2`` 0 and 1
+     - 2,592
+     - true
+   * - 9
+     - ``core_clk``
+     - ``u_lane_2`` 2 and 3
+     - 2,593
+     - inverted
+   * - 10
+     - ``core_clk``
+     - ``u_lane_2`` 4 and 5
+     - 2,593
+     - inverted
+   * - 11
+     - ``core_clk``
+     - ``u_lane_2`` 6 and 7
+     - 2,593
+     - inverted
+   * - 12
+     - ``core_clk``
+     - ``u_lane_3`` 0 and 1
+     - 2,592
+     - true
+   * - 13
+     - ``core_clk``
+     - ``u_lane_3`` 2 and 3
+     - 2,593
+     - inverted
+   * - 14
+     - ``core_clk``
+     - ``u_lane_3`` 4 and 5
+     - 2,593
+     - inverted
+   * - 15
+     - ``core_clk``
+     - ``u_lane_3`` 6 and 7
+     - 2,593
+     - inverted
+   * - 16
+     - ``mem_clk``
+     -
+     - 813
+     - inverted
+   * - 17
+     - ``mem_clk``
+     -
+     - 814
+     - true
+
+The lengths are those of the stitch report of r12f (``scan_chains.rpt`` of
+the build, written by ``flow/scan_stitch.tcl``) and include the lane chains
+below, which are the same in all four lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - length (flops, r12)
+     - 1,125
+     - 1,125
+     - 1,126
+     - 1,125
+     - 1,125
+     - 1,126
+     - 1,125
+     - 1,126
+
+The scan shift check simulated the routed netlists, and all chains returned
+their patterns (18 top chains in r12f, 8 lane chains in r12). The check and its
+conditions are described in *Project checks*, "Scan shift". Sign-off timed
+shift mode at 10 ns with 4.64 ns of setup slack at SS and 7.7 ps of hold
+slack at FF (r12f).
+
+``scan_en`` and ``scan_mode`` must be 0 in functional use, and ``scan_in``
+may then be tied to 0. They are meant to change only between shift and
+capture. Sign-off holds both constant in each mode and does not time them.
+The flow bounds the path from each pin to its registers to one core period
+(740.7 ps), without a hold check, and ``scan_en`` reaches its 7,108 loads
+through a buffer tree of four levels built after placement (r12f).
+
+Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is timed in neither
+mode, because the functional mode holds ``scan_mode`` at 0 and shift mode
+holds ``scan_en`` at 1. There are no test patterns or coverage figures yet.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - net
+     - layer
+     - pin shapes
+   * - ``valu_top``
+     - ``VDD``
+     - M9
+     - 24 straps, 1.6 um wide, over the die's whole height, at a pitch of
+       10.8 um from x = 6.6 um (r12f)
+   * - ``valu_top``
+     - ``VSS``
+     - M9
+     - 24 straps as for ``VDD``, from x = 4.0 um (r12f)
+   * - ``valu_lane``
+     - ``VDD``, ``VSS``
+     - M6
+     - 90 shapes each (r12), met by the top's M7 straps at a pitch of
+       10.8 um
+
+The ends of the top's M8 straps also come out as pin shapes on the west and
+east edges, but sign-off feeds the unit from the M9 straps alone. The supply
+is 0.7 V at TT. The plan splits the static drop of 3% per rail into 1.0%
+inside the lane, fed from its M6 pins, and 2.0% at the top, fed from M9
+(*Grosbeak-VALU plan*, "Power, Vt and layers").
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - limit (planned)
+     - ``VDD``
+     - ``VSS``
+   * - lane, from its M6 pins
+     - 1.0%
+     - 0.905% (r12)
+     - 0.893% (r12)
+   * - top, from its M9 pins, with the lanes' power
+     - 2.0%
+     - 2.347%, 16.4 mV, at ``u_lane_0`` (r12f)
+     - 2.111%, 14.8 mV, at ``u_lane_2`` (r12f)
+   * - both
+     - 3.0%
+     - 3.25% (r12, r12f)
+     - 3.00% (r12, r12f)
+
+The analysis is static, holds each M9 strap at the ideal supply over its
+whole length and takes the power of the workload run (``test=workload`` at
+TT, functional mode). The 3% is the unit's alone, so the DSP's grid must hold
+the M9 straps at the supply, and any drop in it comes on top. The sign-off
+configuration names no feed points. The top's grid step also lists feed
+points on the M9 straps every 48.3 um, sized for a planned 3.0 W/mm2 at 10 mA
+a point (``flow/valu_top/pdn.tcl``). Sign-off does not read them, and the
+unit's measured 820.2 mW on 0.103 mm2 (r12f) is 8.0 W/mm2, so 40 points a
+net at 10 mA would carry about a third of its 1.17 A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - planned figure
+     - counted by sign-off
+   * - ``fakeregfile_64x64``, lane register file
+     - 16 a lane, 64 in all
+     - 1.5 mW each
+     - 142.9 mW of the lane's 171.8 mW (r12)
+   * - ``fakeregfile_64x64``, line buffer
+     - 16
+     - 1.0 mW each
+     - 119.2 mW of the top's own 132.9 mW (r12f)
+
+The unit takes 820.2 mW in all, the top's 132.9 mW and 171.8 mW for each
+lane (r12f). Sign-off counts a macro with what its timing view states and the
+planned figure of ``[power] macro_mw`` in ``signoff/*.limits.toml``. The
+kit's register file is a stand-in, so power and drop are estimates.
+
+Lane partition
+--------------
+
+``valu_lane`` is 127.872 x 150.120 um (r12). It is hardened once, and the top
+places the same layout four times. All signal pins lie on one edge, the pin
+edge (north in the lane's frame), on M5, 0.024 um wide and 0.384 um deep.
+Each slice's quarter of ``ldw_data`` and ``std_data`` sits above its slice,
+and the control pins take every second M5 track (0.096 um) in the middle of
+the edge. The supply pins are on M6. The full port list is in *Grosbeak-VALU
+interface*, "Lane partition interface".
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - bits
+     - dir
+     - outside (ps, planned)
+   * - ``core_clk``
+     - 1
+     - in
+     - clock
+   * - ``core_rst_n``
+     - 1
+     - in
+     - 444.4
+   * - ``iss_*``
+     - 119
+     - in
+     - 444.4
+   * - ``ldw_valid``, ``ldw_reg``, ``ldw_half``, ``ldw_cq``, ``ldw_data``
+     - 143
+     - in
+     - 444.4
+   * - ``std_valid``, ``std_data``
+     - 129
+     - out
+     - 444.4
+   * - ``rdp_valid``, ``rdp_data``
+     - 65
+     - out
+     - 444.4
+   * - ``wbk_valid``, ``wbk_reg``, ``wbk_cq``
+     - 42
+     - out
+     - 444.4
+   * - ``scan_in``, ``scan_out``
+     - 8, 8
+     - in, out
+     - 444.4
+   * - ``scan_en``
+     - 1
+     - in
+     - 0
+
+Every lane port is registered next to its pin, in a 12 um band under the pin
+edge. The lane's constraints give the top 60% of the period on each side of
+the pins (444.4 ps), counted from the mean arrival at the lane's registers.
+That leaves the lane 296 ps (planned) for the wire between pin and register,
+the register's setup or clock to output, and its share of skew. The top
+spends its 444 ps on the spine register, up to about 150 um of spine wire
+(about 80 ps with repeaters) and the 22 ps of uncertainty. ``scan_en`` has
+nothing outside, because the lane fans it out within the period. Outside
+shift mode the top does not check setup into the lanes' ``scan_in``, which
+no register reads while ``scan_en`` is 0.
+
+In r12 the lane's clock reaches its registers 251.8 ps after its
+``core_clk`` pin on average at SS (186.7 ps at TT, 150.2 ps at FF), its 640
+port registers lie within 13.7 ps of that mean, and it has 9.2 ps of setup
+slack at SS and 6.4 ps of hold slack at FF. The top's clock tree is balanced
+to the lane's clock-pin latency as the lane's timing views give it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lower-left corner (um)
+     - orientation
+     - pin edge
+   * - ``u_lane_0``
+     - 0, 0
+     - R0
+     - north, at y = 150.120
+   * - ``u_lane_1``
+     - 132.192, 0
+     - R0
+     - north, at y = 150.120
+   * - ``u_lane_2``
+     - 0, 246.240
+     - MX
+     - south, at y = 246.240
+   * - ``u_lane_3``
+     - 132.192, 246.240
+     - MX
+     - south, at y = 246.240
+
+The placement follows ``flow/valu_top/floorplan.tcl`` and the figures are
+those of r12f. MX mirrors the north lanes top to bottom, so all four pin edges
+face the spine and the slices keep their west to east order. The west and
+east lanes stand 4.32 um apart, which keeps the east lanes on the M5 tracks
+and the sites (0.432 um). The spine is the 96.12 um between the lanes' pin
+edges. The load buffer's eight macros stand in a row at y = 210.240 um and
+the store buffer's at y = 158.160 um, each from x = 161.184 to 252.064 um as
+four back-to-back pairs (R0 and MY) with 8 um channels. Dispatch, sequencer
+and completion sit at the spine's west end beside the core ports, and the
+reduction tree in the middle, between the four lanes' reduction pins.
+
+Open items
+----------
+
+Some figures rest on estimates or on checks that see only part of the
+design:
+
+- ``fakeregfile_64x64`` has a typical timing view only. Both levels'
+  constraints derate its cell delays by 10% each way (0.90 early, 1.10 late)
+  at every corner, in place of the 5% of the other cells, and sign-off marks
+  the paths through it as estimates. This covers the lanes' register
+  files and the line buffers.
+- Power and drop rest on the stand-in macro's figures (see `Supplies`_) and
+  on activity from a run without cell delays, which leaves out glitches.
+- The top times the lanes through their timing views. The unit timed flat
+  (*Project checks*, "Flat timing") misses setup by 3.1 ps at SS (r12f).
+- One set of extraction rules serves the slow and the fast corner.
+- LVS traces the metal to the cells' pins, since the kit has no LVS deck,
+  and takes the register files and the lanes as their LEF pins. The DRC deck
+  ran on 216 of the top's 1,080 windows (r12f).
+- Equivalence was proven with ``scan_en``, ``scan_mode`` and the lanes' scan
+  inputs at 0, and capture in test mode is not timed.
+- The flow has written a LEF and timing views of the lane only. None have
+  been written for ``valu_top``.
+
+The open items below are those of ``signoff/pending`` at the time of
+writing. That file stays current, and the figures in this note will be
+updated after the final runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - open item
+     - run
+   * - top routing
+     - 33 router violations, all where the top's wires meet the lanes' pins
+       on their pin edges. They are shorts between pads on pins 0.096 um
+       apart and pads over the lanes' abstract obstructions. They fail
+       sign-off's routing, lvs (6 shorts) and drc (four M6 bends and two M6
+       spacings) checks.
+     - r12f
+   * - top extraction
+     - the shorts stop the flow's extraction of the top, so the flow
+       times the routed top on global-route estimates and its wire R and C
+       check cannot run there
+     - r12f
+   * - top timing
+     - setup misses by 2.2 ps at SS on 2 of 16,533 endpoints, from
+       ``op_data[56]`` into ``u_dispatch.d_illegal``. Until it closes,
+       ``op_data`` has 2.2 ps less than its 330 ps budget. Timed flat, the
+       same path misses by 3.1 ps, and 381 drivers have no parasitics.
+     - r12f
+   * - top electrical
+     - hold buffer ``hold22498`` drives ``std_line[245]`` with 183 ps of
+       transition against 150 ps (2 pins, both modes)
+     - r12f
+   * - top supply
+     - static drop of 2.35% on ``VDD`` and 2.11% on ``VSS`` against 2.0%, and
+       3.25% and 3.00% with the lane's against 3.0%
+     - r12, r12f
+   * - estimates
+     - wire capacitance before extraction is 9 to 28% below the lane's
+       extraction, and the lane's placement, clock tree and global route
+       stages overstate slack beyond their margins. The top's synthesis,
+       floorplan and placement stages do too, mostly on port paths.
+     - r12, r12f
