@@ -128,6 +128,7 @@ Every miss of sign-off and of the project's own checks stands in
 | `doc/interface.rst` | ports, operation encodings, visible behaviour, lane interface |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/checks.rst` | the project's own checks and their bad inputs |
+| `doc/integration.rst` | notes for instancing the unit: port budgets and clock latency, clocks, resets and restart, scan chains, supplies, lane placement, open items |
 | `tb/README.rst` | the benches and their runs |
 | `runs/` | the table of runs, a record of each run that decided something, the layout pictures and sign-off excerpts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
