@@ -76,7 +76,8 @@
       "+test=mem_reset",
       "+test=powerup",
       "+test=buffers",
-      "+test=red_stall"
+      "+test=red_stall",
+      "+test=reservations"
     ]
   },
   "spec": "doc/interface.rst",

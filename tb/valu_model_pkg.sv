@@ -631,6 +631,7 @@ package valu_model_pkg;
     int latency_checked = 0;
     int latency_max_int8 = 0;
     int latency_max_fp32 = 0;
+    int last_latency = 0;
 
     function new();
       arch = new();
@@ -847,6 +848,7 @@ package valu_model_pkg;
       if (status == STATUS_DONE)
         apply_effect(entry, 1'b0);
       latency = core_edge - int'(entry.accept_edge);
+      last_latency = latency;
       if (entry.limit[7]) begin
         latency_checked++;
         if (core_edge - previous_edge > int'(entry.limit[6:0]))

@@ -1606,6 +1606,42 @@ module valu_top_tb;
     end
   endtask
 
+  // Write bookings must not outlive a core reset. An FP32 operation books
+  // the write port of its bank in four cycles in a row, and the core reset
+  // falls at every offset of that window in turn. An 8-bit ADD to the same
+  // bank waits at the port at the release, alone or behind a configuration
+  // packet, and must complete as fast as on an idle unit.
+  task automatic test_reservations();
+    int idle_latency;
+    int longest;
+    power_up(12, 12);
+    restart(0);
+    for (int r = 0; r < 8; r++)
+      stim.load_random(0, r);
+    isolated(0, OPC_ADD, 4, 1, 3, 0);
+    idle_latency = model.last_latency;
+    longest = 0;
+    for (int packets = 0; packets < 2; packets++)
+      for (int offset = 0; offset < 10; offset++) begin
+        wait_idle();
+        stim.send_op(0, OPC_FMUL, 8, 1, 2);
+        while (model.pending.size() == 0)
+          @(posedge core_clk);
+        wait_cycles(offset);
+        reset_assert(1'b1, 1'b0);
+        for (int n = 0; n < packets; n++)
+          stim.send_cfg(1, EW_8, 1'b0, 2'd0, 1'b0, RED_SUM);
+        stim.send_op(0, OPC_ADD, 4, 1, 3, idle_latency);
+        wait_cycles(10);
+        reset_release(1'b1, 1'b0);
+        wait_idle();
+        if (model.last_latency > longest)
+          longest = model.last_latency;
+      end
+    $display("reservations: 20 core resets among FP32 bookings, ADD after the release in at most %0d cycles, %0d on an idle unit",
+             longest, idle_latency);
+  endtask
+
   initial begin
     #0.01;
     model_self_check();
@@ -1619,6 +1655,7 @@ module valu_top_tb;
       "powerup": test_powerup();
       "red_stall": test_red_stall();
       "buffers": test_buffers();
+      "reservations": test_reservations();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $error("unknown test");
