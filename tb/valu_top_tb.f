@@ -35,3 +35,4 @@ models/ICGx1_ASAP7_75t_L.v
 models/fakeregfile_64x64.v
 tb/valu_model_pkg.sv
 tb/valu_top_tb.sv
+tb/valu_lane_reads.sv
