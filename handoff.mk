@@ -1,4 +1,5 @@
-# Hand-off to integration (doc/handoff.rst). The Makefile includes this file.
+# Hand-off to integration (doc/handoff.rst), and the checks of the lane's
+# abstract and timing views (doc/checks.rst). The Makefile includes this file.
 
 HANDOFF := build/handoff
 HANDOFF_LEVELS ?= $(LEVELS)
@@ -8,3 +9,10 @@ HANDOFF_LEVELS ?= $(LEVELS)
 .PHONY: handoff
 handoff:
 	PNR_RUN="$(PNR_RUN)" TECH=$(TECH) HANDOFF=$(HANDOFF) scripts/handoff.sh $(HANDOFF_LEVELS)
+
+# The lane's LEF against its routed DEF and the pin band
+ABSTRACT_LEF ?= build/valu_lane/valu_lane.lef
+ABSTRACT_DEF ?= build/valu_lane/6_final.def
+.PHONY: check-abstract
+check-abstract:
+	python3 scripts/check_abstract.py --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) --tech $(TECH)

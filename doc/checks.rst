@@ -2,9 +2,10 @@ Project checks
 ==============
 
 Sign-off judges each level on its own. It does not shift the scan chains,
-time the lanes inside the top, add the two levels' supply drop or compare a
-stage's timing and wire estimates with the routed result, so the project
-keeps eight checks of its own for these and for the routed level. Every check
+time the lanes inside the top, add the two levels' supply drop, compare a
+stage's timing and wire estimates with the routed result or look at the
+lane's abstract and timing views, so the project keeps ten checks of its own
+for these and for the routed level. Every check
 prints one line per item, ``PASS`` or ``FAIL`` with its figure, and exits
 non-zero when an item fails. The SLVT, routed-gate, wire R and C and stage
 margin checks print ``OPEN`` instead of ``FAIL``, and do not fail, for a
@@ -54,6 +55,10 @@ report section, a line it cannot read, a crash and a time-out all end in
      - ``scripts/check_ir_sum.tcl``
      - 1.0% lane, 2.0% top, 3% in all
      - sign-off reports of both levels
+   * - abstract
+     - ``scripts/check_abstract.py``
+     - LEF equal to the routed lane, pin band open and clear
+     - the lane's LEF and final DEF
 
 The scripts run from the repository root. They take the commands of the
 simulator and of the layout tool from the variables of ``tools/tools.mk``
@@ -467,3 +472,75 @@ A net found in only one report fails.
    tclsh scripts/check_ir_sum.tcl tests/cases/check_ir_sum/valu_lane.report.json tests/cases/check_ir_sum/valu_top.report.json
 
 The second line is the bad input, with 2.4% on the top's ``VDD``.
+
+Abstract
+--------
+
+The top routes to the lane through its abstract, ``valu_lane.lef``, which the
+abstract stage writes from the finished lane. The check reads that LEF and the
+lane's routed DEF (``build/valu_lane/6_final.def``) and compares them shape by
+shape. Both come from one database, so the comparison is exact to the
+database unit. Shapes are compared as merged regions, so a shape cut in two
+still matches.
+
+The lane keeps a band along its pin edge (north) clear of its own wires on
+every layer but the pins' M5, so that the top's router has the band's M4 and
+M6 tracks for its via pads on the pins. The floorplan closes the band with
+routing obstructions, and the abstract stage removes them before it writes the
+LEF. The band is ``pin_band`` (1.08 um) rounded up to whole rows, less
+``pin_band_rail_gap`` (0.072 um) at its bottom for the last rail's via stack,
+on the layers of ``pin_band_layers`` (``flow/settings/valu_lane.tcl``). On the
+lane that is 149.112 to 150.120 um on M1, M2, M3, M4 and M6. A shape enters
+the band when it overlaps it, and one that only touches its bottom edge does
+not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fails on
+   * - ``outline``
+     - a LEF size other than the DEF's die, or a die not at the origin
+   * - ``pins``
+     - a signal pin in only one of the files, or one whose direction,
+       layers or shapes differ; and no pin compared
+   * - ``supply VDD``, ``supply VSS``
+     - a supply pin whose shapes differ from the net's special wiring on M6
+       (``supply_pin_layer``), or that has shapes on another layer
+   * - ``band obstructions``
+     - an obstruction of the LEF on a band layer that enters the band
+   * - ``band wires``
+     - a wire or via of the DEF, regular or special, on a band layer that
+       enters the band; and no wire read
+   * - ``band blockages``
+     - a band layer without a DEF blockage equal to the band, which shows
+       that the floorplan's band and the check's disagree
+   * - ``cover <layer>``
+     - a wire of the DEF on the layer that lies outside the LEF's
+       obstructions and pins, where the top's router could short to it
+
+The DEF's wires are taken as the router wrote them: a regular wire reaches
+half its width past each end unless the DEF gives an extension, a special
+wire ends flush, and vias come from the DEF's ``VIAS`` section and the
+technology LEF. A statement of the DEF or LEF that the check does not know
+fails the run. The check runs in Python with KLayout's module for the region
+arithmetic, and reads the settings through ``tclsh`` (``--settings`` names
+another file). It took 65 s on the lane.
+
+::
+
+   make check-abstract
+   python3 scripts/check_abstract.py --lef build/valu_lane/valu_lane.lef --def build/valu_lane/6_final.def
+
+On the lane of run r13, the first with the band, all 13 items passed. The bad
+input was the abstract of run r12, which was written before the band existed.
+Against r12's own DEF (sign-off's copy of ``6_final.def``) it failed on
+``band obstructions`` (559 obstructions, on all five layers), ``band wires``
+(10,906 shapes of 995 nets) and ``band blockages`` (none), and passed the
+rest. Against the r13 DEF it also failed ``pins`` (all 517 pins moved) and
+``cover`` on M2 to M6. ``tests/cases/check_abstract_band_obstruction.sed``
+adds one M4 obstruction in the band to any abstract of the lane, and only
+``band obstructions`` fails on it::
+
+   sed -f tests/cases/check_abstract_band_obstruction.sed build/valu_lane/valu_lane.lef > build/checks/band.lef
+   python3 scripts/check_abstract.py --lef build/checks/band.lef
