@@ -16,3 +16,8 @@ ABSTRACT_DEF ?= build/valu_lane/6_final.def
 .PHONY: check-abstract
 check-abstract:
 	python3 scripts/check_abstract.py --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) --tech $(TECH)
+
+# The lane's timing views against its handed-off netlist and parasitics
+.PHONY: check-lib-model
+check-lib-model:
+	TECH=$(TECH) HANDOFF_DIR=$(HANDOFF)/valu_lane $(PNR_RUN) scripts/check_lib_model.tcl

@@ -59,6 +59,11 @@ report section, a line it cannot read, a crash and a time-out all end in
      - ``scripts/check_abstract.py``
      - LEF equal to the routed lane, pin band open and clear
      - the lane's LEF and final DEF
+   * - timing model
+     - ``scripts/check_lib_model.tcl``
+     - 0.5 ps where the model holds the lane's own figure, 5 ps where it
+       interpolates or lumps
+     - the lane's hand-off: views, netlist and parasitics
 
 The scripts run from the repository root. They take the commands of the
 simulator and of the layout tool from the variables of ``tools/tools.mk``
@@ -544,3 +549,121 @@ adds one M4 obstruction in the band to any abstract of the lane, and only
 
    sed -f tests/cases/check_abstract_band_obstruction.sed build/valu_lane/valu_lane.lef > build/checks/band.lef
    python3 scripts/check_abstract.py --lef build/checks/band.lef
+
+Timing model
+------------
+
+The top is built and timed against the lane's Liberty views
+(``valu_lane_slow.lib``, ``_typical.lib`` and ``_fast.lib``), which the
+abstract stage writes from the finished lane. The check times the lane itself
+and its model in the same surroundings at each corner and compares them port
+by port. It reads what integration receives in ``build/handoff/valu_lane``:
+the views, the netlist without supply pins and the SPEF of the corner, so
+``make handoff`` comes first.
+
+Each corner is timed at two operating points, in one session per point and
+side (the lane's netlist with its parasitics, or the model in a wrapper with
+the lane's ports). Both sides read the lane's own SDC, which gives the clock,
+the derates and 3 fF on every output, and then every port delay is set to 0
+on the clock edge and the uncertainty to 0. At the view point the SDC is read
+with ``valu_views`` set, without drivers, which is the state the views are
+written in. At the driven point the SDC's drivers are in (BUFx8 on the clock,
+BUFx4 on the other inputs), as the top and sign-off see them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - figure of each side
+   * - setup
+     - the period less the worst setup slack from each input, rising and
+       falling
+   * - hold
+     - the worst hold slack from each input, negated
+   * - clock to output, late and early
+     - the latest and earliest arrival at each output, rising and falling
+   * - clock latency, early and late
+     - the earliest and latest clock arrival at the lane's registers and
+       macros, against the model's clock tree arcs, with derates off
+   * - pin capacitance
+     - the capacitance of each port's net, wire and pins, at the view point
+
+The views carry the lane's derates in their setup and hold checks, but not in
+their clock to output and clock tree arcs. Both sides therefore read the
+derates, which the model's delay arcs then take as they do at the top, and
+the latency is compared with the derates off, since the model's clock tree
+arcs hold the nominal tree delay that the top's tree is balanced to. A port
+or arc found on one side only fails its class, and so does a class with
+nothing to compare. The two unread bits ``iss_redkind[2]`` and ``[3]`` have
+no path on either side and no arc.
+
+At the view point the model's checks, clock tree arcs and pin loads at the
+first index of its tables are the lane's own figures, printed to 0.01 ps and
+0.0001 fF, so a difference over 0.5 ps or 0.05 fF is a fault of the model.
+Clock to output is interpolated in load even there, because each port's own
+wire adds to the 3 fF and the model's load index steps from 2.88 to 23.04 fF.
+With drivers, the top's buffer sees the model's pin as one lumped
+capacitance, while in the lane the wire's resistance shields part of it and
+delays the edge to the first gate (the clock's input wire alone takes 9.1 ps
+from the pin to the root buffer at SS). The model cannot carry either effect,
+so clock to output and every class at the driven point are allowed 5 ps. An
+error under that still leaves 3 ps of the 8 ps hold uncertainty that the top
+keeps at each lane pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - tolerance, view / driven
+     - worst at SS, view
+     - worst at SS, driven
+   * - setup
+     - 0.5 / 5 ps
+     - +0.03 ps
+     - +4.01 ps (``scan_in[2]``)
+   * - hold
+     - 0.5 / 5 ps
+     - -0.01 ps
+     - +3.05 ps (``ldw_valid``)
+   * - clock to output, late
+     - 5 / 5 ps
+     - +275.93 ps (``wbk_reg[19]``), else -0.97 ps
+     - +278.83 ps (``wbk_reg[19]``), else +3.47 ps
+   * - clock to output, early
+     - 5 / 5 ps
+     - +11.61 ps (``wbk_reg[19]``), else -3.38 ps
+     - +14.28 ps (``wbk_reg[19]``), else +2.70 ps
+   * - clock latency, early and late
+     - 0.5 / 5 ps
+     - 0.00 ps
+     - +3.33 ps
+   * - pin capacitance
+     - 0.05 fF
+     - 0.00 fF
+     -
+
+The figures are those of run r13, whose views fail the check at every corner
+on one output. The model puts the late clock to output of ``wbk_reg[19]``
+276 ps above the lane's at SS (and 11.6 ps above on the early side). Its
+tables for that pin do not rise with the load, as r12's did, and in r13 the
+pin is driven by an INVx1. The other 486 output arcs are within 3.5 ps, and
+every other class passes at all three corners. The miss lies in the r13
+views and is open.
+
+::
+
+   make check-lib-model
+   TECH=build/tech $PNR_RUN scripts/check_lib_model.tcl
+
+``HANDOFF_DIR`` names another hand-off folder, and ``MODEL_DIR``,
+``LANE_NETLIST``, ``SPEF_DIR`` and ``LANE_SDC`` replace one input each. The
+sessions run at 4 threads and took 22 s in all. Each writes its table and log
+to ``$CHECK_DIR/lib_model``. The bad input is a copy of the views in which
+the hold table of ``iss_st_valid`` (rising) at SS is 10% longer::
+
+   tclsh tests/cases/check_lib_model_scaled.tcl build/handoff/valu_lane build/checks/bad_model
+   MODEL_DIR=build/checks/bad_model TECH=build/tech $PNR_RUN scripts/check_lib_model.tcl
+
+Both hold lines at SS then fail on ``iss_st_valid`` rising, by +15.25 ps at
+the view point and +18.53 ps at the driven point, and hold passes at the
+other corners.
