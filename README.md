@@ -77,6 +77,8 @@ the RTL and the sign-off command's early check on the placed DEF. A miss that
 | `make equiv LEVEL=... EQUIV_NETLIST=...` | equivalence of a netlist with the level's RTL |
 | `make check-routed`, `check-rc`, `check-slvt`, `check-scan`, `check-reset`, `check-floorplan`, `check-margins` | the project's own checks of one level (`doc/checks.rst`) |
 | `make check-flat-timing`, `make check-ir-sum` | own checks across both levels, on sign-off's results |
+| `make handoff` | each finished level's files for integration in `build/handoff`, with a manifest (`doc/handoff.rst`) |
+| `make check-abstract`, `make check-lib-model` | the lane's abstract against its routed DEF and pin band, and its timing views against the handed-off lane |
 | `make signoff` | both levels from scratch to GDS, a whole sign-off run of each, and every own check |
 | `make ci` | the landing check |
 
@@ -128,6 +130,7 @@ Every miss of sign-off and of the project's own checks stands in
 | `doc/interface.rst` | ports, operation encodings, visible behaviour, lane interface |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/checks.rst` | the project's own checks and their bad inputs |
+| `doc/handoff.rst` | the files handed to integration and how they are made |
 | `tb/README.rst` | the benches and their runs |
 | `runs/` | the table of runs, a record of each run that decided something, the layout pictures and sign-off excerpts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
