@@ -604,8 +604,8 @@ Clock to output is interpolated in load even there, because each port's own
 wire adds to the 3 fF and the model's load index steps from 2.88 to 23.04 fF.
 With drivers, the top's buffer sees the model's pin as one lumped
 capacitance, while in the lane the wire's resistance shields part of it and
-delays the edge to the first gate (the clock's input wire alone takes 9.1 ps
-from the pin to the root buffer at SS). The model cannot carry either effect,
+delays the edge to the first gate (in r13 the clock's input wire alone took
+9.1 ps at SS from the pin to the root buffer behind the BUFx8). The model cannot carry either effect,
 so clock to output and every class at the driven point are allowed 5 ps. An
 error under that still leaves 3 ps of the 8 ps hold uncertainty that the top
 keeps at each lane pin.

@@ -54,7 +54,7 @@ def read_settings(tech_dir, settings_file):
     script = f"""
 source {tech_dir}/tech.tcl
 source {settings_file}
-foreach key {{pin_edge pin_layer supply_pin_layer pin_band pin_band_layers pin_band_rail_gap}} {{
+foreach key {{pin_edge supply_pin_layer pin_band pin_band_layers pin_band_rail_gap}} {{
   if {{[info exists settings($key)]}} {{
     puts "$key\\t$settings($key)"
   }}
@@ -67,7 +67,7 @@ puts "cell_lefs\\t$tech(cell_lefs)"
     if run.returncode != 0:
         raise Unreadable(f"tclsh could not source {settings_file}: {run.stderr.strip()}")
     values = dict(line.split("\t", 1) for line in run.stdout.splitlines() if "\t" in line)
-    for key in ("pin_edge", "pin_layer", "supply_pin_layer", "pin_band", "pin_band_layers", "pin_band_rail_gap"):
+    for key in ("pin_edge", "supply_pin_layer", "pin_band", "pin_band_layers", "pin_band_rail_gap"):
         if key not in values:
             raise Unreadable(f"{settings_file} sets no settings({key})")
     return values
