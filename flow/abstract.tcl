@@ -27,7 +27,13 @@ extract_parasitics -ext_model_file $tech(rcx_rules)
 write_spef $build/abstract_$corner.spef
 read_spef $build/abstract_$corner.spef
 
+# The pin band's obstructions (flow/valu_lane/floorplan.tcl) kept the lane's
+# own router out of the band; they are no shapes of the lane, and the
+# abstract leaves the band open for the top's router.
 if {$corner eq "slow"} {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
   write_abstract_lef -bloat_factor $settings(abstract,bloat_factor) $build/$level.lef
 }
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

@@ -17,9 +17,15 @@ set settings(bank_channel) 8.0
 # pins
 set settings(pin_edge) north
 set settings(pin_layer) M5
-set settings(control_pin_tracks) 2
-set settings(pin_depth) 0.384
+set settings(control_pin_tracks) 3
+# The pins reach below the pin band, so that the lane's router takes them
+# from below it and the top's router has the band.
+set settings(pin_depth) 1.44
 set settings(supply_pin_layer) M6
+# band along the pin edge closed to the lane's own wires, in um (whole rows)
+set settings(pin_band) 1.08
+set settings(pin_band_layers) {M1 M2 M3 M4 M6}
+set settings(pin_band_rail_gap) 0.096
 
 # routing
 set settings(min_layer) M2

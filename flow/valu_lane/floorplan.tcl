@@ -156,10 +156,12 @@ foreach pair [lsort -index 0 $keyed] {
   lappend control [lindex $pair 1]
 }
 
-# Control pins take every second M5 track (0.048 um), data pins spread
-# over their slice. place_pin moves each onto the nearest free track. The
-# pins reach 0.384 um into the lane, so that the top's router can land its
-# vias on neighbouring pins at different heights.
+# Control pins take every third M5 track (0.144 um), data pins spread
+# over their slice. A via pad of the top on a pin meets the minimum area
+# rule only 0.083 um long on M4 (0.068 um on M6), and pads on neighbours
+# need 0.04 um end to end, so pins stand 0.123 um apart at least; at 0.096 um
+# (every second track) the top's pads shorted (r12f). place_pin moves each
+# onto the nearest free track.
 set control_w [expr {ceil([llength $control] * $settings(control_pin_tracks) * 0.048)}]
 set control_x0 [expr {$width / 2 - $control_w / 2}]
 
@@ -191,12 +193,28 @@ for {set s 0} {$s < $settings(slices)} {incr s} {
 }
 lane_spread $control $control_x0 [expr {$control_x0 + $control_w}] $height $settings(pin_layer)
 
-# The two rows under the pins are taken out. Their rails meet no strap via
+# The rows under the pin band are taken out. Their rails meet no strap via
 # beside the pins, and a buffer there dropped 7.6% of the supply (r11).
-set clear [expr {round((ceil($settings(pin_depth) / $row_h) * $row_h) * $dbu)}]
+#
+# The band along the pin edge is closed to the lane's own wires on every
+# layer but the pins' M5, so that the top's router has the band's M4 and M6
+# tracks for its via pads on the pins, and the abstract, which leaves the
+# band open, is true. The lane leaves each pin on its own M5 track. With the
+# lane's M4 and M6 up to 24 nm from the edge and the abstract's obstructions
+# there, the top's pads shorted at the pins (r12f: 33 router violations).
+set band_depth [expr {ceil($settings(pin_band) / $row_h - 1e-9) * $row_h}]
+set clear [expr {round($band_depth * $dbu)}]
 set top [expr {round($height * $dbu)}]
 foreach row [$block getRows] {
   if {[[$row getBBox] yMin] >= $top - $clear} {
     odb::dbRow_destroy $row
   }
 }
+# The obstructions start clear of the last rail's via stack, which the grid
+# would otherwise leave out.
+set band_bottom [expr {$top - $clear + round($settings(pin_band_rail_gap) * $dbu)}]
+foreach layer_name $settings(pin_band_layers) {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer 0 $band_bottom [expr {round($width * $dbu)}] $top
+}
+puts [format "lane: pin band of %.3f um closed to %s" $band_depth [join $settings(pin_band_layers) {, }]]
