@@ -409,6 +409,50 @@ timing needs it and capped at 28% of instances at each level by the technology
 set-up. The lane routes on M1 to M6 with its supply pins on M6. The top routes
 signals up to M7 and uses M8 and M9 for power only.
 
+The top's grid over the lanes is sized from the current it carries. A lane
+takes 171.8 mW (r12), so each rail carries 245 mA at 0.7 V into every lane.
+The top reaches the lane's M6 straps (0.288 um wide, 5.4 um apart per net)
+through M7 straps of 0.544 um, and feeds M7 from M8 straps of 1.6 um that
+hang under the M9 straps. At 0.401 ohm a square, M7 has 0.74 ohm/um and M8
+0.25 ohm/um. The cuts are not the limit: a crossing of an M7 strap with a lane
+strap holds 4 x 7 V6 cuts at 8.2 ohm each (0.29 ohm), and with M7 every 5.4 um
+a lane has about 24 straps per net, each crossing about 28 lane straps, so
+the 245 mA shares some 660 crossings. Sign-off, however, takes a lane's
+current from the grid near the lane's centre, so the drop is set by how
+quickly the straps spread the current away from that spot, and the pitch of
+M7 and M8 is what counts. The grid trials of run r13 (its record says how
+they were made) gave this worst drop at the lanes, with the lanes' power
+alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pitch (um)
+     - M8 pitch (um)
+     - VDD drop
+     - VSS drop
+   * - 10.8
+     - 10.8
+     - 2.35%
+     - 2.11%
+   * - 10.8
+     - 5.4
+     - 1.95%
+     - 1.83%
+   * - 5.4
+     - 10.8
+     - 1.26%
+     - 1.44%
+   * - 5.4
+     - 5.4
+     - 0.99%
+     - 1.21%
+
+The first row is the layout of r12f, and it matches sign-off's 2.35% and
+2.11% of that run. The grid now uses 5.4 um on both layers. Each M7 strap
+pair then takes 1.3 um of every 5.4 um, which leaves M7 three quarters of its
+tracks for signals.
+
 RTL freeze
 ----------
 

@@ -37,8 +37,11 @@ set settings(core_chains) 16
 # power grid
 set settings(strap_pitch,M6) 5.4
 set settings(strap_offset,M6) 0.5
-set settings(strap_pitch,M7) 10.8
-set settings(strap_pitch,M8) 10.8
+# Each lane draws about 245 mA from its M6 pins, and sign-off feeds it at
+# one point. At 10.8 um on M7 and M8 the lanes dropped 2.35% of VDD (r12f);
+# at 5.4 um on both, 1.0% with the lanes' power alone (doc/plan.rst).
+set settings(strap_pitch,M7) 5.4
+set settings(strap_pitch,M8) 5.4
 set settings(strap_pitch,M9) 10.8
 set settings(power_density) 3.0
 set settings(feed_pitch) 50.0
@@ -50,7 +53,11 @@ set settings(cts,max_skew) 30
 set settings(cts,macro_buffer) BUFx12_ASAP7_75t_L
 set settings(cts,macro_buffer_delay) 35
 set settings(cts,macro_lead) 80
-set settings(cts,macro_reach) 80
+# The buffer rows reach 100 um east of the memory clock's early leaf, and
+# within 80 um the east macros found only late tree nets: g_ram[7]'s read
+# clock came 45 ps after the flops, and its inputs took 146 ps of hold
+# buffers that then missed setup by 9 ps (r13)
+set settings(cts,macro_reach) 160
 set settings(cts,macro_tries) 10
 set settings(cts,hold_margin) 8
 # Registers on port paths: at most this far from the clock's mean arrival
