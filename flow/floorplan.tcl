@@ -23,10 +23,10 @@ link_design $level
 read_sdc $build/1_synth.sdc
 source $env(TECH)/rc.tcl
 
-# Worst endpoints for the stage margin check. The shift enable is held at 0,
-# since without its tree its many loads would fill the list.
+# Worst endpoints for the stage margin check, in functional mode
+# (scripts/endpoints.tcl); without its tree the shift enable's many loads
+# would also fill the list.
 source scripts/endpoints.tcl
-set_case_analysis 0 [get_ports scan_en]
 write_endpoints $build/synth.endpoints
 
 # The scan flops are swapped in before the die is sized, because SDFH is a
@@ -48,6 +48,5 @@ tapcell \
 
 report_design_area
 write_endpoints $build/floorplan.endpoints
-unset_case_analysis [get_ports scan_en]
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def

@@ -45,6 +45,12 @@ source flow/read_libs.tcl
 set ::clock_tree_built [expr {$parasitics eq "spef"}]
 read_sdc $build/1_synth.sdc
 source $tech(rc)
+# functional slack, as each stage's endpoints are found (scripts/endpoints.tcl)
+source scripts/endpoints.tcl
+set held [functional_inputs]
+if {[llength $held]} {
+  set_case_analysis 0 $held
+}
 if {$parasitics eq "spef"} {
   set spef [file join $extraction $level parasitics SS.spef]
   if {![file exists $spef]} {
