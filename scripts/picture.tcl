@@ -17,9 +17,14 @@ if {$level eq "valu_top"} {
 }
 read_def $build/$stage.def
 
-# supply straps hidden
+# supply straps hidden; AREA (x0 y0 x1 y1 in um) and PICTURE give a close view
 set resolution [expr {[info exists env(RESOLUTION)] ? $env(RESOLUTION) : 0.1}]
-save_image -resolution $resolution \
+set picture [expr {[info exists env(PICTURE)] ? $env(PICTURE) : "$build/$stage.png"}]
+set area {}
+if {[info exists env(AREA)]} {
+  set area [list -area $env(AREA)]
+}
+save_image -resolution $resolution {*}$area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  $build/$stage.png
+  $picture
