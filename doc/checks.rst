@@ -41,8 +41,8 @@ report section, a line it cannot read, a crash and a time-out all end in
      - routed database and its router report
    * - flat timing
      - ``scripts/check_flat_timing.tcl``
-     - no negative setup or hold slack
-     - both final netlists and sign-off's parasitics
+     - no negative setup or hold slack, every driver with a load annotated
+     - sign-off's netlists and parasitics of both levels
    * - stage margins
      - ``scripts/check_margins.tcl``
      - the margin of each stage
@@ -291,15 +291,45 @@ Flat timing
 
 The lane's budgets (60% of the period outside each pin) are only a split of
 the work, so the unit is timed flat once both levels are routed. The check
-reads ``build/valu_lane/6_final.v`` and ``build/valu_top/6_final.v``, links
-``valu_top`` with its hierarchy kept, and reads sign-off's parasitics
-(``build/signoff/<level>/parasitics/SS.spef`` and ``FF.spef``), the lane's
-once for each of ``u_lane_0`` to ``u_lane_3`` with ``read_spef -path``. Each
-mode (``constraints/valu_top.func.sdc`` and ``.shift.sdc``) is timed at the
-slow and the fast corner, one session each, with clocks propagated and the
-port budgets counted from the mean clock arrival as in sign-off. For every
-clock the check reports the worst setup and hold slack, and it fails on a
-negative one or on a driver without parasitics.
+takes the netlists and the parasitics of sign-off's last whole run of each
+level (``build/signoff/<level>/layout/final.v`` and
+``build/signoff/<level>/parasitics/SS.spef`` and ``FF.spef``), so that each
+SPEF file describes exactly the netlist it is read with, even while a level
+is being built again. It links ``valu_top`` with its hierarchy kept and reads
+the top's SPEF, then the lane's once for each of ``u_lane_0`` to ``u_lane_3``
+with ``read_spef -path``. Each mode (``constraints/valu_top.func.sdc`` and
+``.shift.sdc``) is timed at the slow and the fast corner, one session each,
+with clocks propagated and the port budgets counted from the mean clock
+arrival as in sign-off. For every clock the check reports the worst setup and
+hold slack, and it fails on a negative one.
+
+A net that reaches a lane pin gets its wire from both files: the top's part
+from the top's entry and the lane's part from the entry of the pin's net in
+the lane's file. In run r12f, 1,866 of the 1,893 top nets at the lane pins
+came out as the sum of the two, to the report's rounding. The other 27 are
+each shared by two or more pins of one lane, and came out up to 1.4 fF
+(on 25 fF) above the sum, because the reader counts a coupling capacitor
+between two of the pins' nets at both ends. The ``parasitics`` line of each
+session fails when any of the following holds:
+
+- a driver with at least one load on its flat net has no parasitics, or has
+  them only in part,
+- the reader gives a message other than the notes on nets that two or more
+  pins of one lane share (``tools/hooks/spef_boundary.tcl``, which
+  ``FLAT_SPEF_HOOK`` can replace), which is how a netlist of another layout
+  shows up,
+- the annotation report cannot be read, or it lists a different number of
+  drivers than it counts.
+
+A driver without a load has no wire and needs no parasitics. It is left out
+and counted on the line by level. In run r12f these were 381 at each mode
+and corner: 69 at the top (the reserved inputs ``op_data[29:0]``, which reach
+nothing, 18 buffers left without an output net when the scan outputs were
+stitched, 7 buffers that the global-route stage's repair put on the lanes'
+``wbk_reg[11]`` and ``wbk_cq[3]`` and that drive nothing since that stage,
+and 14 unused full-adder outputs) and 78 in each lane (70 unused full-adder
+outputs and 8 buffers without an output net). At 4 threads a session took
+about 18 s.
 
 ::
 
@@ -307,11 +337,26 @@ negative one or on a driver without parasitics.
 
 Before routing the set-up can be tried on other netlists
 (``TOP_NETLIST``, ``LANE_NETLIST``), without parasitics
-(``FLAT_PARASITICS=none``) or with SPEF files of another folder laid out as
+(``FLAT_PARASITICS=none``) or with the results of another folder laid out as
 sign-off's (``SIGNOFF_DIR``), and with ideal clocks (``FLAT_CLOCKS=ideal``).
-``FLAT_MODE`` and ``FLAT_CORNER`` pick one session. The bad input
-``tests/cases/check_flat_timing/`` holds a functional SDC with ``core_clk``
-at 300 ps and is read with ``FLAT_SDC_DIR=tests/cases/check_flat_timing``.
+``FLAT_MODE`` and ``FLAT_CORNER`` pick one session.
+
+There are two bad inputs. ``tests/cases/check_flat_timing/`` holds a
+functional SDC with ``core_clk`` at 300 ps and is read with
+``FLAT_SDC_DIR=tests/cases/check_flat_timing``. The script
+``tests/cases/check_flat_timing_drop_net.tcl`` copies sign-off's results
+with the first lane net that has a driver and a load taken out of the lane's
+SPEF files::
+
+   IN=build/signoff OUT=build/checks/flat_drop_net tclsh tests/cases/check_flat_timing_drop_net.tcl
+   SIGNOFF_DIR=build/checks/flat_drop_net TECH=build/tech $PNR_RUN scripts/check_flat_timing.tcl
+
+On r12f the net taken out was the lane's ``_000001_``, and every
+``parasitics`` line failed on its driver in the four lane copies
+(``u_lane_<n>/u_reduce.rdp_data\[0\]$_DFF_P_/QN``). A lane netlist of
+another layout fails too: the lane's ``6_final.v`` of the r13 rebuild, read
+with r12's lane SPEF, left 23,412 drivers with a load unannotated and 29,251
+in part, and gave 3,007 reader messages.
 
 Stage margins
 -------------
