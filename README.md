@@ -119,8 +119,7 @@ Every miss of sign-off and of the project's own checks stands in
   extraction (limit 5%), so the lane's placement, clock-tree and global-route
   stages overstate slack beyond their margins; the top's stages before the
   clock tree do too, mostly on port paths.
-- Flat timing of the whole unit repeats the 3.1 ps setup miss of the top and
-  finds 381 drivers without parasitics.
+- Flat timing of the whole unit repeats the setup miss of the top, by 3.1 ps.
 
 ## Documents
 
