@@ -236,6 +236,15 @@ RC_STAGE ?= 6_final
 check-rc:
 	DESIGN=$(BUILD)/$(RC_STAGE).odb LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_rc.tcl
 
+# Instances of one stage by class (doc/checks.rst); STAGE names the stage's
+# file, and 1_synth reads the synthesized netlist.
+COUNT_STAGES := 1_synth 4_place 5_cts 6_1_grt 6_2_route 8_eco 6_final
+.PHONY: count-cells
+count-cells:
+	$(if $(filter $(STAGE),$(COUNT_STAGES)),,$(error STAGE must be one of $(COUNT_STAGES)))
+	LEVEL=$(LEVEL) DESIGN=$(BUILD)/$(STAGE)$(if $(filter 1_synth,$(STAGE)),.v,.odb) LANE_LEF=$(LANE_LEF) \
+	  TECH=$(TECH) $(PNR_RUN) scripts/count_cells.tcl
+
 # Own checks that read sign-off's results of both levels (doc/checks.rst)
 .PHONY: check-flat-timing check-margins check-ir-sum
 check-flat-timing:

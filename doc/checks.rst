@@ -712,3 +712,91 @@ the hold table of ``iss_st_valid`` (rising) at SS is 10% longer::
 Both hold lines at SS then fail on ``iss_st_valid`` rising, by +15.25 ps at
 the view point and +18.53 ps at the driven point, and hold passes at the
 other corners.
+
+Instance classes
+----------------
+
+The size target counts placed instances, and layout adds many to what
+synthesis gives. ``scripts/count_cells.tcl`` breaks the instances of one
+level at one stage down by class, so that the growth from stage to stage can
+be traced to the step that made it. It reads the stage's database, or the
+synthesized netlist for ``1_synth``::
+
+   make count-cells LEVEL=valu_top STAGE=8_eco
+   LEVEL=valu_lane DESIGN=build/valu_lane/6_final.odb TECH=build/tech $PNR_RUN scripts/count_cells.tcl
+
+Each instance is classed by its master and, for buffers, inverters and
+logic, by its name. Synthesis names its cells ``_<n>_``, and each repair and
+flow step puts a prefix of its own on the cells it adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - master
+     - name
+   * - logic from synthesis
+     - logic, buffer or inverter
+     - ``_<n>_``
+   * - logic rebuilt by repair
+     - logic, buffer or inverter
+     - ``remap<n>``
+   * - scan flops
+     - SDF flops
+     - any
+   * - other registers (every flop before the scan swap, then the reset
+       synchronizers' flops, and the lockup latches)
+     - other flops and latches
+     - any
+   * - clock gates
+     - ICG
+     - any
+   * - clock tree buffers
+     - buffer or inverter
+     - ``clkbuf_``, ``clkinv_``, ``macro_clock_<n>_buffer``, ``port_skew``
+   * - hold buffers
+     - buffer or inverter
+     - ``hold<n>``
+   * - timing buffers (timed global placement and setup repair)
+     - buffer or inverter
+     - ``rebuffer<n>``
+   * - design repair buffers (slew, load and wire length)
+     - buffer or inverter
+     - ``load_slew<n>``, ``max_length<n>``, ``wire<n>``
+   * - port buffers
+     - buffer or inverter
+     - ``input_buffer_<n>``, ``port_buffer_<n>``
+   * - scan enable tree
+     - buffer or inverter
+     - ``scan_enable_``
+   * - taps and end caps
+     - the tap cell
+     - any
+   * - tie cells
+     - TIEHI, TIELO
+     - any
+   * - fillers and decaps
+     - the fill cells
+     - any
+   * - register files
+     - the register-file macro
+     - any
+   * - lanes
+     - any other block
+     - any
+
+An instance that no class takes, or that two classes take, fails the run,
+which prints the first five. The classes always add up to the total, which
+the run prints with and without the fillers. The top's synthesized netlist
+is read with the lane's LEF (``LANE_LEF``, by default
+``build/valu_lane/valu_lane.lef``). The bad input
+``tests/cases/count_cells_stray_name.sed`` renames one cell of a
+synthesized netlist to a name that no class takes::
+
+   sed -f tests/cases/count_cells_stray_name.sed build/valu_lane/1_synth.v > build/checks/stray_1_synth.v
+   LEVEL=valu_lane DESIGN=build/checks/stray_1_synth.v TECH=build/tech $PNR_RUN scripts/count_cells.tcl
+
+It ends in ``FAIL cells valu_lane: 1 of 61761 instances in no class:
+stray_cell (INVx1_ASAP7_75t_L)``. On r12's lane and r12f's top every
+instance of every stage from synthesis to ``6_final`` fell in exactly one
+class.

@@ -79,6 +79,7 @@ the RTL and the sign-off command's early check on the placed DEF. A miss that
 | `make check-flat-timing`, `make check-ir-sum` | own checks across both levels, on sign-off's results |
 | `make handoff` | each finished level's files for integration in `build/handoff`, with a manifest (`doc/handoff.rst`) |
 | `make check-abstract`, `make check-lib-model` | the lane's abstract against its routed DEF and pin band, and its timing views against the handed-off lane |
+| `make count-cells LEVEL=... STAGE=8_eco` | instances of one stage by class (`doc/checks.rst`) |
 | `make signoff` | both levels from scratch to GDS, a whole sign-off run of each, and every own check |
 | `make ci` | the landing check |
 
