@@ -36,7 +36,10 @@ BLACKBOX_RTL := $(BLACKBOX_RTL_$(LEVEL))
 BLACKBOX_LIB := $(BLACKBOX_LIB_$(LEVEL))
 SDC := constraints/$(LEVEL).sdc
 
-TECH_FILES := $(TECH)/tech.tcl $(TECH)/rc.tcl
+TECH_FILES := $(TECH)/tech.tcl $(TECH)/rc.tcl $(LEVELS:%=$(TECH)/rc_%.tcl)
+# A level's stages read the set-up and the level's own wire figures only, so
+# a new calibration of one level leaves the other level's stages alone.
+LEVEL_TECH_FILES := $(TECH)/tech.tcl $(TECH)/rc_$(LEVEL).tcl
 LAYOUT_STAGES := floorplan pdn place cts grt route eco finish abstract
 FLOW_COMMON = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl))) \
   $(wildcard flow/settings/$(LEVEL).tcl) $(wildcard flow/settings/margins.tcl) scripts/endpoints.tcl
@@ -74,9 +77,11 @@ lane:
 top:
 	$(MAKE) finish LEVEL=valu_top
 
-# technology set-up
+# Technology set-up. Each level's wire calibration (flow/settings/rc_LEVEL.tcl,
+# written by make fit-rc) is an input, so a new or changed one runs it again.
+RC_CALIBRATIONS = $(wildcard $(LEVELS:%=flow/settings/rc_%.tcl))
 TECH_INPUTS = scripts/techsetup.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
-  $(wildcard $(PLATFORM_DIR)/lef/asap7*.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+  $(wildcard $(PLATFORM_DIR)/lef/asap7*.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(RC_CALIBRATIONS)
 TECH_SETTINGS = $(PLATFORM_DIR) $(shell ls -l $(PLATFORM_DIR)/lib/NLDM | awk '{print $$5, $$9}')
 
 tech:
@@ -84,7 +89,7 @@ tech:
 	  tclsh scripts/techsetup.tcl $(PLATFORM_DIR) $(TECH))
 
 # synthesis
-SYNTH_INPUTS = $(SYNTH_SCRIPT) tools/tools.mk $(TECH_FILES) $(RTL) $(BLACKBOX_RTL) $(BLACKBOX_LIB) $(SDC) $(SIGNOFF_SDC)
+SYNTH_INPUTS = $(SYNTH_SCRIPT) tools/tools.mk $(LEVEL_TECH_FILES) $(RTL) $(BLACKBOX_RTL) $(BLACKBOX_LIB) $(SDC) $(SIGNOFF_SDC)
 SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_THREADS) $(BLACKBOX)
 SYNTH_OUTPUTS = $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc $(BUILD)/1_synth.rpt
 
@@ -100,7 +105,7 @@ synth: tech $(SYNTH_NEEDS_$(LEVEL))
 # copy. Where a stage script writes no DEF, the hook writes it from the database.
 # $(call layout_stage,STAGE,FILE STEM,INPUT FILE,EXTRA INPUTS)
 define layout_stage
-	$(call staged,$(1) $(LEVEL),$(BUILD)/.$(1).sha,$(call stage_scripts,$(1)) $(TECH_FILES) $(BUILD)/1_synth.sdc $(3) $(4),$(PNR_VERSION) $(THREADS),\
+	$(call staged,$(1) $(LEVEL),$(BUILD)/.$(1).sha,$(call stage_scripts,$(1)) $(LEVEL_TECH_FILES) $(BUILD)/1_synth.sdc $(3) $(4),$(PNR_VERSION) $(THREADS),\
 	  $(BUILD)/$(2).odb $(BUILD)/$(2).def,$(LOGS)/$(1).log,\
 	  $(PNR_RUN) flow/$(1).tcl && \
 	  { [ -f $(BUILD)/$(2).def ] || STAGE_ODB=$(BUILD)/$(2).odb STAGE_DEF=$(BUILD)/$(2).def $(PNR_RUN) $(PNR_DEF_HOOK); })
@@ -147,7 +152,7 @@ FINISH_INPUTS_valu_lane =
 FINISH_INPUTS_valu_top = $(LANE_LEF) build/valu_lane/6_final.gds
 
 finish: $(FINISH_NEEDS)
-	$(call staged,finish $(LEVEL),$(BUILD)/.finish.sha,$(call stage_scripts,finish) flow/finish_gds.py $(TECH_FILES) $(BUILD)/1_synth.sdc $(BUILD)/$(FINISH_FROM).odb $(FINISH_INPUTS_$(LEVEL)),$(PNR_VERSION) $(THREADS) $(FINISH_FROM),\
+	$(call staged,finish $(LEVEL),$(BUILD)/.finish.sha,$(call stage_scripts,finish) flow/finish_gds.py $(LEVEL_TECH_FILES) $(BUILD)/1_synth.sdc $(BUILD)/$(FINISH_FROM).odb $(FINISH_INPUTS_$(LEVEL)),$(PNR_VERSION) $(THREADS) $(FINISH_FROM),\
 	  $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v,$(LOGS)/finish.log,\
 	  FINISH_FROM=$(FINISH_FROM) $(PNR_RUN) flow/finish.tcl)
 
@@ -160,7 +165,7 @@ abstract-lane:
 	$(MAKE) abstract LEVEL=valu_lane
 
 abstract: finish
-	$(call staged,abstract $(LEVEL),$(BUILD)/.abstract.sha,$(call stage_scripts,abstract) $(TECH_FILES) $(BUILD)/1_synth.sdc $(BUILD)/6_final.odb,$(PNR_VERSION) $(THREADS),\
+	$(call staged,abstract $(LEVEL),$(BUILD)/.abstract.sha,$(call stage_scripts,abstract) $(LEVEL_TECH_FILES) $(BUILD)/1_synth.sdc $(BUILD)/6_final.odb,$(PNR_VERSION) $(THREADS),\
 	  $(BUILD)/$(LEVEL).lef $(ABSTRACT_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib),$(LOGS)/abstract.log,\
 	  for corner in $(ABSTRACT_CORNERS); do CORNER=$$corner $(PNR_RUN) flow/abstract.tcl || exit 1; done)
 

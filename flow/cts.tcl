@@ -11,7 +11,7 @@ set_thread_count $env(THREADS)
 read_db $build/4_place.odb
 views_read {slow fast}
 read_sdc $build/1_synth.sdc
-source $env(TECH)/rc.tcl
+source $tech(rc,$level)
 set_wire_rc -clock -layer $tech(clock_layer)
 set_dont_use $tech(dont_use,layout)
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer)

@@ -21,7 +21,7 @@ source flow/read_libs.tcl
 read_verilog $build/1_synth.v
 link_design $level
 read_sdc $build/1_synth.sdc
-source $env(TECH)/rc.tcl
+source $tech(rc,$level)
 
 # Worst endpoints for the stage margin check. The shift enable is held at 0,
 # since without its tree its many loads would fill the list.

@@ -13,7 +13,7 @@ views_read {slow fast}
 set ::clock_tree_built 1
 read_sdc $build/1_synth.sdc
 set_propagated_clock [all_clocks]
-source $env(TECH)/rc.tcl
+source $tech(rc,$level)
 set_dont_use $tech(dont_use,layout)
 
 # The floorplan's M4 tracks miss the register-file pins by 9 nm, which

@@ -9,7 +9,7 @@ set_thread_count $env(THREADS)
 read_db $build/3_pdn.odb
 source flow/read_libs.tcl
 read_sdc $build/1_synth.sdc
-source $env(TECH)/rc.tcl
+source $tech(rc,$level)
 set_dont_use $tech(dont_use,layout)
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer)
 

@@ -12,7 +12,7 @@ views_read {slow fast}
 set ::clock_tree_built 1
 read_sdc $build/1_synth.sdc
 set_propagated_clock [all_clocks]
-source $env(TECH)/rc.tcl
+source $tech(rc,$level)
 set_dont_use $tech(dont_use,layout)
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
   -clock $settings(grt,clock_min_layer)-$settings(max_layer)

@@ -44,7 +44,7 @@ read_db $reference
 source flow/read_libs.tcl
 set ::clock_tree_built [expr {$parasitics eq "spef"}]
 read_sdc $build/1_synth.sdc
-source $tech(rc)
+source $tech(rc,$level)
 if {$parasitics eq "spef"} {
   set spef [file join $extraction $level parasitics SS.spef]
   if {![file exists $spef]} {

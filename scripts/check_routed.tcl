@@ -402,7 +402,7 @@ item drc {
 
 set timing_error ""
 if {[catch {
-  source $tech(rc)
+  source $tech(rc,$level)
   file mkdir $work
   set spef [file join $work $level.spef]
   set ::extraction_error ""

@@ -1,10 +1,14 @@
 # ASAP7 set-up for the flow, taken from the installed platform
 
-if {[llength $argv] != 2} {
-  puts stderr "usage: tclsh scripts/techsetup.tcl PLATFORM_DIR OUT_DIR"
+if {[llength $argv] < 2 || [llength $argv] > 3} {
+  puts stderr "usage: tclsh scripts/techsetup.tcl PLATFORM_DIR OUT_DIR ?CALIBRATION_DIR?"
   exit 2
 }
-lassign $argv platform out
+lassign $argv platform out calibration_dir
+if {$calibration_dir eq ""} {
+  set calibration_dir flow/settings
+}
+set levels {valu_lane valu_top}
 file mkdir $out [file join $out lib]
 
 proc fail {text} {
@@ -150,7 +154,11 @@ lappend lines "set tech(macro) $macro"
 lappend lines "set tech(macro_lef) [list $macro_lef]"
 lappend lines "set tech(macro_lib) \[file join \$tech_here lib $macro.lib\]"
 lappend lines "set tech(rcx_rules) [list [file join $platform rcx_patterns.rules]]"
+lappend lines "# wire figures before extraction: the base, and the file each level reads"
 lappend lines "set tech(rc) \[file join \$tech_here rc.tcl\]"
+foreach level $levels {
+  lappend lines "set tech(rc,$level) \[file join \$tech_here rc_$level.tcl\]"
+}
 lappend lines ""
 lappend lines "# Liberty by corner: LVT, then SLVT, then the macro"
 foreach {corner code} $corner_codes {
@@ -242,76 +250,148 @@ close $handle
 
 set metals {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 
+# Base figures, which a level's calibration replaces layer by layer. Layer
+# resistance is the extraction rules' RESOVER figure, which extraction
+# applies per um of a minimum-width wire. Capacitance on M2 to M7 is
+# setRC.tcl's, which the platform fitted on other designs. Its M1 value is a
+# placeholder and M8 and M9 have none, so those take the rules' two-neighbour
+# figure at minimum spacing, scaled by the ratio of setRC.tcl to the rules on
+# M2 (for M1) or M7 (for M8 and M9).
+set base {}
 foreach metal $metals {
   if {![dict exists $rules $metal resistance] || ![dict exists $rules $metal dense]} {
     fail "no RESOVER or OVER table for $metal in the extraction rules"
   }
-  set resistance($metal) [dict get $rules $metal resistance]
+  dict set base $metal resistance [dict get $rules $metal resistance]
 }
-
-# Capacitance per layer. M2 to M5 take a least-squares fit of net capacitance
-# against wire length by layer, from extraction with rcx_patterns.rules of
-# lane_array placed at 60% utilization and routed on M2 to M6 (20,300 nets).
-# setRC.tcl's values, fitted on other designs, were 5 to 13% off there. M6
-# and M7 carry too little wire in such a block to fit, so they keep
-# setRC.tcl's values (M6 was within 4%). setRC.tcl's M1 value is a
-# placeholder and M8 and M9 have none: those take the rules' two-neighbour
-# figure at minimum spacing, scaled by the ratio on the nearest fitted layer.
-set fitted_capacitance {M2 0.2083 M3 0.1751 M4 0.2003 M5 0.1519}
-dict for {metal value} $fitted_capacitance {
-  set capacitance($metal) $value
-}
-foreach metal {M6 M7} {
-  set capacitance($metal) [dict get $set_rc $metal capacitance]
+foreach metal {M2 M3 M4 M5 M6 M7} {
+  if {![dict exists $set_rc $metal capacitance]} {
+    fail "setRC.tcl has no capacitance for $metal"
+  }
+  dict set base $metal capacitance [dict get $set_rc $metal capacitance]
 }
 foreach {metal anchor} {M1 M2 M8 M7 M9 M7} {
-  set ratio [expr {$capacitance($anchor) / [dict get $rules $anchor dense]}]
-  set capacitance($metal) [expr {[dict get $rules $metal dense] * $ratio}]
+  set ratio [expr {[dict get $base $anchor capacitance] / [dict get $rules $anchor dense]}]
+  dict set base $metal capacitance [expr {[dict get $rules $metal dense] * $ratio}]
+}
+
+# Calibration of one level, as scripts/check_rc.tcl writes it, read in an
+# interpreter of its own. Returns an empty dict where the level has none.
+proc read_calibration {file level} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set child [interp create]
+  if {[catch {$child eval [list source $file]} message]} {
+    interp delete $child
+    fail "calibration $file: $message"
+  }
+  set entries [$child eval {array get calibration}]
+  interp delete $child
+
+  set calibration {}
+  set layers {}
+  foreach {key value} $entries {
+    if {[regexp {^layer,(.+)$} $key -> metal]} {
+      if {$metal ni $::metals} {
+        fail "calibration $file: $metal is not a metal layer"
+      }
+      foreach quantity {resistance capacitance} {
+        if {[catch {dict get $value $quantity} figure] || ![string is double -strict $figure] || $figure <= 0.0} {
+          fail "calibration $file: $metal has no positive $quantity"
+        }
+        dict set layers $metal $quantity $figure
+      }
+    } else {
+      dict set calibration $key $value
+    }
+  }
+  foreach key {level run database} {
+    if {![dict exists $calibration $key] || [dict get $calibration $key] eq ""} {
+      fail "calibration $file: no $key"
+    }
+  }
+  if {[dict get $calibration level] ne $level} {
+    fail "calibration $file is for [dict get $calibration level], not $level"
+  }
+  if {[dict size $layers] == 0} {
+    fail "calibration $file has no layer"
+  }
+  dict set calibration layers $layers
+  return $calibration
 }
 
 # mean of one quantity over the layers of one direction
-proc by_direction {layers direction quantity} {
+proc by_direction {figures layers direction quantity} {
   set values {}
   foreach layer $layers {
     if {[dict get $::directions $layer] eq $direction} {
-      lappend values [set ::${quantity}($layer)]
+      lappend values [dict get $figures $layer $quantity]
     }
   }
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-set lines {}
-lappend lines "# ASAP7 wire and via parasitics for estimates, written by scripts/techsetup.tcl"
-lappend lines "# Units are the Liberty's: kilohm and fF per um, kilohm per cut."
-lappend lines "#"
-lappend lines "# Layer resistance is the extraction rules' RESOVER figure (rcx_patterns.rules), which"
-lappend lines "# extraction applies per um of a minimum-width wire. M2 to M5 capacitance is fitted to"
-lappend lines "# extraction of a routed lane_array, M6 and M7 capacitance is setRC.tcl's, and M1, M8 and"
-lappend lines "# M9 capacitance is the rules' two-neighbour figure at minimum spacing, scaled by the"
-lappend lines "# ratio on M2 (for M1) or M7 (for M8 and M9). Vias are setRC.tcl's."
-foreach metal $metals {
-  lappend lines [format "set_layer_rc -layer %s -resistance %.6g -capacitance %.6g" $metal $resistance($metal) $capacitance($metal)]
-}
-dict for {name values} $set_rc {
-  if {[string match V* $name]} {
-    lappend lines [format "set_layer_rc -via %s -resistance %.6g" $name [dict get $values resistance]]
+# an rc file: layer and via figures, then the signal and clock wires
+proc write_rc {file header figures} {
+  set lines $header
+  lappend lines "# Units are the Liberty's: kilohm and fF per um, kilohm per cut."
+  foreach metal $::metals {
+    lappend lines [format "set_layer_rc -layer %s -resistance %.6g -capacitance %.6g" $metal \
+      [dict get $figures $metal resistance] [dict get $figures $metal capacitance]]
   }
-}
-lappend lines ""
-lappend lines "# Signals are taken on M2 to M5 and clocks on M4 and M5, by direction."
-set signal_layers {M2 M3 M4 M5}
-set clock_layers {M4 M5}
-foreach {kind layers} [list signal $signal_layers clock $clock_layers] {
-  set words [list set_wire_rc -$kind]
-  foreach {direction letter} {HORIZONTAL h VERTICAL v} {
-    lappend words -${letter}_resistance [format %.6g [by_direction $layers $direction resistance]]
-    lappend words -${letter}_capacitance [format %.6g [by_direction $layers $direction capacitance]]
+  dict for {name values} $::set_rc {
+    if {[string match V* $name]} {
+      lappend lines [format "set_layer_rc -via %s -resistance %.6g" $name [dict get $values resistance]]
+    }
   }
-  lappend lines [join $words " "]
+  lappend lines ""
+  lappend lines "# signals on M2 to M5 and clocks on M4 and M5, by direction"
+  foreach {kind layers} {signal {M2 M3 M4 M5} clock {M4 M5}} {
+    set words [list set_wire_rc -$kind]
+    foreach {direction letter} {HORIZONTAL h VERTICAL v} {
+      lappend words -${letter}_resistance [format %.6g [by_direction $figures $layers $direction resistance]]
+      lappend words -${letter}_capacitance [format %.6g [by_direction $figures $layers $direction capacitance]]
+    }
+    lappend lines [join $words " "]
+  }
+  set handle [open $file.part w]
+  puts $handle [join $lines \n]
+  close $handle
+  file rename -force $file.part $file
 }
 
-set handle [open [file join $out rc.tcl] w]
-puts $handle [join $lines \n]
-close $handle
+write_rc [file join $out rc.tcl] [list \
+  "# ASAP7 wire and via parasitics for estimates, base figures, written by scripts/techsetup.tcl" \
+  "# Layer resistance is the extraction rules' RESOVER figure (rcx_patterns.rules) for a" \
+  "# minimum-width wire. M2 to M7 capacitance and the vias are setRC.tcl's. M1, M8 and M9" \
+  "# capacitance is the rules' two-neighbour figure at minimum spacing, scaled by the ratio" \
+  "# of setRC.tcl to the rules on M2 (for M1) or M7 (for M8 and M9)." \
+  "# The layout stages read rc_<level>.tcl, which puts each level's calibration over these."] $base
 
-puts "techsetup: wrote [file join $out tech.tcl] and [file join $out rc.tcl]"
+# one file per level: the level's calibration where it has a figure, else the base
+foreach level $levels {
+  set source [file join $calibration_dir rc_$level.tcl]
+  set calibration [read_calibration $source $level]
+  set figures $base
+  set header [list "# ASAP7 wire and via parasitics of $level for estimates, written by scripts/techsetup.tcl"]
+  if {[dict size $calibration] == 0} {
+    lappend header "# $level has no calibration ($source does not exist), so every figure is the base of rc.tcl."
+  } else {
+    set calibrated [lsort [dict keys [dict get $calibration layers]]]
+    dict for {metal values} [dict get $calibration layers] {
+      dict set figures $metal $values
+    }
+    set named [join [lrange $calibrated 0 end-1] ", "]
+    if {$named ne ""} {
+      append named " and "
+    }
+    append named [lindex $calibrated end]
+    lappend header "# $named take the calibration $source, fitted by scripts/check_rc.tcl"
+    lappend header "# to extraction of [dict get $calibration database] of run [dict get $calibration run]."
+    lappend header "# The other layers and the vias take the base of rc.tcl."
+  }
+  write_rc [file join $out rc_$level.tcl] $header $figures
+}
+
+puts "techsetup: wrote tech.tcl, rc.tcl, [join [lmap level $levels {string cat rc_ $level .tcl}] { and }] in $out"
