@@ -15,7 +15,7 @@ foreach view $::env(BLACKBOX_LIB) {
 }
 read_lef $tech(tech_lef)
 read_lef {*}$tech(cell_lefs)
-source $tech(rc)
+source $tech(rc,$level)
 
 # Registers keep their names and polarity for the sign-off check against the RTL.
 set_register_policy keep

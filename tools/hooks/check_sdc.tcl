@@ -25,7 +25,7 @@ if {$lane_views} {
 }
 read_verilog [file join $build 1_synth.v]
 link_design $level
-source $tech(rc)
+source $tech(rc,$level)
 
 read_sdc $::env(CHECK_SDC)
 
