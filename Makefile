@@ -235,11 +235,34 @@ check-reset:
 check-slvt:
 	DESIGN=$(BUILD)/$(CHECK_STAGE).odb LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_slvt.tcl
 
-# The layer figures need routed wires, so this one reads the final database.
+# Checks that write their whole session to build/LEVEL/checks/LOG.log and
+# print its result lines. A session that ends before the script's closing
+# line fails, whatever its status.
+# $(call logged_check,LOG,SCRIPT,COMMAND)
+OWN_CHECK_DIR ?= $(BUILD)/checks
+define logged_check
+@mkdir -p $(OWN_CHECK_DIR); \
+$(3) > $(OWN_CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL|OPEN) |^(rc|fit|margin) $(LEVEL)[ :]|^$(2) $(LEVEL): ' $(OWN_CHECK_DIR)/$(1).log; \
+if ! grep -q '^$(2) $(LEVEL): ' $(OWN_CHECK_DIR)/$(1).log; then \
+  echo "FAIL $(1) $(LEVEL): the session ended with status $$status before its closing line, see $(OWN_CHECK_DIR)/$(1).log"; \
+  exit 1; \
+fi; \
+exit $$status
+endef
+
+# The layer figures need routed wires, so these read the final database.
+# fit-rc writes the level's calibration from it and runs the set-up again.
 RC_STAGE ?= 6_final
-.PHONY: check-rc
+RC_CALIBRATION = flow/settings/rc_$(LEVEL).tcl
+.PHONY: check-rc fit-rc
 check-rc:
-	DESIGN=$(BUILD)/$(RC_STAGE).odb LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_rc.tcl
+	$(call logged_check,check_rc,check_rc,DESIGN=$(BUILD)/$(RC_STAGE).odb LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_rc.tcl)
+
+fit-rc: tech
+	@[ -n "$(RUN)" ] || { echo "fit-rc: RUN must name the run that routed $(BUILD)/$(RC_STAGE).odb"; exit 1; }
+	$(call logged_check,fit_rc,check_rc,FIT_OUT=$(RC_CALIBRATION) RUN=$(RUN) DESIGN=$(BUILD)/$(RC_STAGE).odb LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_rc.tcl)
+	$(MAKE) tech
 
 # Own checks that read sign-off's results of both levels (doc/checks.rst)
 .PHONY: check-flat-timing check-margins check-ir-sum
@@ -247,7 +270,7 @@ check-flat-timing:
 	TECH=$(TECH) $(PNR_RUN) scripts/check_flat_timing.tcl
 
 check-margins:
-	LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_margins.tcl
+	$(call logged_check,check_margins,check_margins,LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_margins.tcl)
 
 check-ir-sum:
 	tclsh scripts/check_ir_sum.tcl

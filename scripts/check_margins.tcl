@@ -11,13 +11,19 @@ source [file join $env(TECH) tech.tcl]
 source flow/settings/margins.tcl
 source scripts/pending.tcl
 
-set failures 0
+set tally(pass) 0
+set tally(fail) 0
+set tally(open) 0
 proc result {ok text} {
-  global failures
-  if {!$ok} {
-    incr failures
-  }
+  incr ::tally([expr {$ok ? "pass" : "fail"}])
   puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
+}
+
+# the closing line tells a finished check from one that stopped
+proc finish {} {
+  global tally level
+  puts "check_margins $level: $tally(pass) pass, $tally(fail) fail, $tally(open) open"
+  exit [expr {$tally(fail) > 0}]
 }
 
 # stage files
@@ -34,7 +40,7 @@ foreach stage $stages {
 }
 if {![file exists $reference]} {
   result 0 "margin $level: the reference $reference does not exist"
-  exit 1
+  finish
 }
 
 # Reference timing: the routed database with sign-off's extracted parasitics
@@ -49,7 +55,7 @@ if {$parasitics eq "spef"} {
   set spef [file join $extraction $level parasitics SS.spef]
   if {![file exists $spef]} {
     result 0 "margin $level: $spef does not exist, so the level has no extracted parasitics yet"
-    exit 1
+    finish
   }
   set channel [open $spef]
   set divider /
@@ -67,7 +73,7 @@ if {$parasitics eq "spef"} {
     sta::set_path_divider /
   } else {
     result 0 "margin $level: $spef divides names with $divider, which this session cannot read"
-    exit 1
+    finish
   }
   set origin "extracted"
 } else {
@@ -139,9 +145,10 @@ foreach stage $judged {
   # a stage over its margin is open, not failed, while signoff/pending lists it
   set key check_margins_${level}_$stage
   if {$over > 0 && [pending_listed $key]} {
+    incr tally(open)
     puts "OPEN $text, listed as $key"
   } else {
     result [expr {$over == 0}] $text
   }
 }
-exit [expr {$failures > 0}]
+finish

@@ -4,24 +4,64 @@ set design $env(DESIGN)
 source [file join $env(TECH) tech.tcl]
 source flow/settings/$level.tcl
 source scripts/pending.tcl
-set rc_file [expr {[info exists env(RC)] ? $env(RC) : $tech(rc)}]
 set tolerance 5.0
 set min_nets 200
 set min_length 1.0
 
-set failures 0
+set tally(pass) 0
+set tally(fail) 0
+set tally(open) 0
 proc result {ok text} {
-  global failures
-  if {!$ok} {
-    incr failures
-  }
+  incr ::tally([expr {$ok ? "pass" : "fail"}])
   puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
+}
+proc listed {text} {
+  incr ::tally(open)
+  puts "OPEN $text"
+}
+
+# The closing line tells a finished check from one that stopped. With
+# FIT_OUT the status tells only whether the calibration was written.
+proc finish {{status ""}} {
+  global tally level
+  puts "check_rc $level: $tally(pass) pass, $tally(fail) fail, $tally(open) open"
+  if {$status eq ""} {
+    set status [expr {$tally(fail) > 0}]
+  }
+  exit $status
+}
+
+# paths in the calibration count from the repository
+proc relative {path} {
+  if {[file pathtype $path] eq "relative"} {
+    return $path
+  }
+  if {[string first [pwd]/ $path] == 0} {
+    return [string range $path [string length [pwd]/] end]
+  }
+  return [file tail $path]
+}
+
+set fit_out [expr {[info exists env(FIT_OUT)] ? $env(FIT_OUT) : ""}]
+set run [expr {[info exists env(RUN)] ? $env(RUN) : ""}]
+if {$fit_out ne "" && ![regexp {^\w[\w.-]*$} $run]} {
+  result 0 "rc $level: FIT_OUT needs the name of the run in RUN (letters, digits, dots and dashes)"
+  finish
+}
+
+if {[info exists env(RC)]} {
+  set rc_file $env(RC)
+} elseif {[info exists tech(rc,$level)]} {
+  set rc_file $tech(rc,$level)
+} else {
+  result 0 "rc $level: [file join $env(TECH) tech.tcl] names no rc file for $level, so the set-up is older than the calibration"
+  finish
 }
 
 # layer figures of the rc file
 if {![file exists $rc_file]} {
   result 0 "rc $level: $rc_file does not exist"
-  exit 1
+  finish
 }
 set channel [open $rc_file]
 set number {-?[0-9.]+(?:[eE][-+]?[0-9]+)?}
@@ -45,12 +85,12 @@ close $channel
 
 if {![file exists $design]} {
   result 0 "rc $level: $design does not exist"
-  exit 1
+  finish
 }
 read_db $design
 if {[catch {extract_parasitics -ext_model_file $tech(rcx_rules)} message]} {
   result 0 "rc $level: extraction of $design failed: $message"
-  exit 1
+  finish
 }
 
 set block [ord::get_db_block]
@@ -285,12 +325,14 @@ set columns(r) [concat $layer_columns $via_columns]
 
 puts [format "rc %s: %d routed nets of %s extracted with %s, %d with a non-default rule left out" \
   $level [llength $rows] $design [file tail $tech(rcx_rules)] $nondefault]
+set fit_sound 1
 if {$unextracted > 0} {
   result 0 "rc $level: $unextracted routed nets have no extracted resistance or capacitance"
+  set fit_sound 0
 }
 if {[llength $rows] == 0} {
   result 0 "rc $level: no routed net to fit in $design"
-  exit 1
+  finish
 }
 
 # nets that carry enough wire on each layer to weigh in its figure
@@ -313,6 +355,7 @@ foreach quantity {r c} {
   set figures [fit $rows $columns($quantity) $quantity]
   if {$figures eq ""} {
     result 0 "rc $level $label($quantity): the lengths of the layers are not independent, so no figure can be fitted"
+    set fit_sound 0
     continue
   }
   foreach column $columns($quantity) figure $figures {
@@ -341,7 +384,7 @@ foreach quantity {r c} {
       # open, not failed, while signoff/pending lists the quantity for the level
       set key check_rc_${level}_[dict get {c capacitance r resistance} $quantity]
       if {[pending_listed $key]} {
-        puts "OPEN $text, listed as $key"
+        listed "$text, listed as $key"
       } else {
         result 0 $text
       }
@@ -366,4 +409,53 @@ foreach column $via_columns {
     puts $text
   }
 }
-exit [expr {$failures > 0}]
+
+if {$fit_out eq ""} {
+  finish
+}
+
+# Calibration for make fit-rc: the fitted figures of every judged layer that
+# enough nets carry, which the technology set-up puts over its base figures
+set entries {}
+foreach layer $judged {
+  if {$carried($layer) < $min_nets || ![info exists fitted($layer,r)] || ![info exists fitted($layer,c)]} {
+    puts [format "fit %s %s: not written, %d nets with %.0f um or more (at least %d), so the level keeps the base figure" \
+      $level $layer $carried($layer) $min_length $min_nets]
+    continue
+  }
+  lassign $fitted($layer,r) resistance resistance_error
+  lassign $fitted($layer,c) capacitance capacitance_error
+  if {$resistance <= 0.0 || $capacitance <= 0.0} {
+    result 0 [format "fit %s %s: fitted figure not positive (R %.5g kohm/um, C %.5g fF/um)" $level $layer $resistance $capacitance]
+    set fit_sound 0
+    continue
+  }
+  set resistance_error [expr {100.0 * $resistance_error / $resistance}]
+  set capacitance_error [expr {100.0 * $capacitance_error / $capacitance}]
+  lappend entries [format "set calibration(layer,%s) {resistance %.6g resistance_error %.2f capacitance %.6g capacitance_error %.2f nets %d}" \
+    $layer $resistance $resistance_error $capacitance $capacitance_error $carried($layer)]
+  puts [format "fit %s %s: R %.5g kohm/um (fit error %.2f%%), C %.5g fF/um (fit error %.2f%%), %d nets" \
+    $level $layer $resistance $resistance_error $capacitance $capacitance_error $carried($layer)]
+}
+if {!$fit_sound || [llength $entries] == 0} {
+  result 0 "fit $level: $fit_out not written, [expr {$fit_sound ? "no layer has enough nets" : "the fit failed above"}]"
+  finish 1
+}
+
+set lines {}
+lappend lines "# Generated by scripts/check_rc.tcl (make fit-rc) from run $run of $level. Do not edit by hand; fit again."
+lappend lines "# Per layer: kohm/um and fF/um fitted to extraction, the fit's standard error in percent,"
+lappend lines "# and the nets with $min_length um or more of wire on the layer."
+lappend lines "set calibration(level) $level"
+lappend lines "set calibration(run) $run"
+lappend lines [list set calibration(database) [relative $design]]
+lappend lines [list set calibration(rules) [file tail $tech(rcx_rules)]]
+lappend lines [list set calibration(compared_with) [relative $rc_file]]
+lappend lines "set calibration(nets) [llength $rows]"
+set lines [concat $lines $entries]
+set channel [open $fit_out.part w]
+puts $channel [join $lines \n]
+close $channel
+file rename -force $fit_out.part $fit_out
+puts "fit $level: wrote $fit_out from run $run, [llength $entries] layers; the comparison above is with $rc_file"
+finish 0
