@@ -275,6 +275,14 @@ check-margins:
 check-ir-sum:
 	tclsh scripts/check_ir_sum.tcl
 
+# The correlation record of a run, from the logs of check-rc and
+# check-margins of both levels
+CORRELATION_OUT ?= doc/correlation.rst
+.PHONY: correlation
+correlation:
+	@[ -n "$(RUN)" ] || { echo "correlation: RUN must name the run whose checks are recorded"; exit 1; }
+	python3 scripts/correlation.py --run $(RUN) --out $(CORRELATION_OUT) $(foreach level,$(LEVELS),$(level)=build/$(level)/checks)
+
 # Both levels to GDS, a whole sign-off run of each, lane first, then the
 # project's own checks. Every check runs, and any failure fails the target.
 SIGNOFF_OUT := build/signoff
