@@ -438,8 +438,11 @@ listed endpoint::
 
    LEVEL=valu_lane TECH=build/tech $PNR_RUN scripts/check_margins.tcl
 
-``MARGIN_STAGES`` limits the stages, ``MARGIN_DIR`` names another folder of
-endpoint files, and ``MARGIN_REFERENCE`` with ``MARGIN_PARASITICS=placement``
+``make check-margins`` keeps the session in
+``build/<level>/checks/check_margins.log`` and prints the check's own lines,
+and a session without the closing line (``check_margins <level>: ...``)
+fails. ``MARGIN_STAGES`` limits the stages, ``MARGIN_DIR`` names another
+folder of endpoint files, and ``MARGIN_REFERENCE`` with ``MARGIN_PARASITICS=placement``
 puts a placed database in place of the routed one. The bad input
 ``tests/cases/check_margins_optimistic/place.endpoints`` claims 700 ps of
 placed slack on three lane outputs::
@@ -452,12 +455,12 @@ Wire R and C
 ------------
 
 Until a level is extracted, the layout stages time its wires with the
-per-layer figures of ``build/tech/rc.tcl`` (``set_layer_rc``), which
-``scripts/techsetup.tcl`` writes from the extraction rules and from a fit to
-a routed test block. The check holds the resistance and capacitance per um of
-every layer from M2 to the top routing layer of the level (``max_layer`` in
-``flow/settings/<level>.tcl``, M6 in the lane and M7 at the top) to within 5%
-of what extraction gives on the routed level.
+per-layer figures of ``build/tech/rc_<level>.tcl`` (``set_layer_rc``), which
+``scripts/techsetup.tcl`` writes from the kit's figures and the level's
+calibration (``doc/setup.rst``). The check holds the resistance and
+capacitance per um of every layer from M2 to the top routing layer of the
+level (``max_layer`` in ``flow/settings/<level>.tcl``, M6 in the lane and M7
+at the top) to within 5% of what extraction gives on the routed level.
 
 The check reads the routed database and extracts it with
 ``extract_parasitics -ext_model_file`` and ``rcx_patterns.rules`` of the kit,
@@ -482,7 +485,7 @@ spaced apart.
 
 A layer is judged only when at least 200 nets carry 1 um or more of wire on
 it, and fails as too few nets to judge otherwise. It passes when the
-deviation of ``rc.tcl`` from extraction, widened by twice the standard error
+deviation of the rc file from extraction, widened by twice the standard error
 of the fitted figure, stays within 5%, so a pass holds at about 95%
 confidence. A deviation inside 5% that does not clear the limit by twice the
 error also fails as too few nets to judge. The error is the sandwich (HC0)
@@ -494,16 +497,106 @@ figures, the deviation, the fit error and the number of nets::
    make check-rc LEVEL=valu_top
 
 The make target reads ``6_final.odb`` of the level, and ``RC_STAGE=6_2_route``
-makes it read the routed database from before the ECO and finish stages.
-``RC`` names another rc file in place of ``build/tech/rc.tcl``. The bad input
-``tests/cases/check_rc_m3_resistance.tcl`` is ``rc.tcl`` with the M3
-resistance 20% high, and its M3 line fails. The bad input changes a
-resistance rather than a capacitance because the resistance figures are
-taken from the extraction rules, so the other layers keep passing and the
-one failure is the changed layer::
+makes it read the routed database from before the ECO and finish stages. It
+keeps the whole session in ``build/<level>/checks/check_rc.log`` and prints
+the check's own lines. The script ends with a closing line
+(``check_rc <level>: N pass, N fail, N open``), and a session without it
+fails. ``RC`` names another rc file in place of ``build/tech/rc_<level>.tcl``.
+
+The same fit writes a level's calibration. With ``FIT_OUT=<file>`` and
+``RUN=<run>`` the script prints the comparison as usual and then writes the
+fitted figures of every judged layer that enough nets carry to the file.
+``make fit-rc LEVEL=<level> RUN=<run>`` writes
+``flow/settings/rc_<level>.tcl`` this way, keeps its session in
+``fit_rc.log`` beside the check's and runs the set-up again. In this mode the
+comparison only records how far the file in use was off, and the exit status
+tells whether the calibration was written. Nothing is written when the
+extraction fails, when some nets have no extracted figures, when a fit has
+no solution or a figure comes out negative, or when no layer has enough
+nets. The file is plain Tcl that the set-up reads in an interpreter of its
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - content
+   * - ``calibration(level)``, ``calibration(run)``
+     - the level and the run whose routed database was fitted
+   * - ``calibration(database)``, ``calibration(rules)``
+     - that database and the extraction rules
+   * - ``calibration(compared_with)``
+     - the rc file the comparison was made with
+   * - ``calibration(nets)``
+     - routed nets in the fit
+   * - ``calibration(layer,<layer>)``
+     - ``resistance`` (kohm/um), ``capacitance`` (fF/um), the fit error of
+       each in percent (``resistance_error``, ``capacitance_error``) and the
+       ``nets`` that carry 1 um or more of wire on the layer
+
+The set-up stops on a calibration of another level, a layer that is not a
+metal, a figure that is missing or not positive, or a file without run,
+database or layer.
+
+There are two bad inputs. ``tests/cases/check_rc_m3_resistance.tcl`` is the
+lane's rc file with the calibration of run r13 and the M3 resistance 20%
+high. A resistance is changed because the resistance figures agree with
+extraction within 0.1%, so the M3 resistance line fails whatever the
+capacitance figures do::
 
    PENDING=/dev/null LEVEL=valu_lane DESIGN=build/valu_lane/6_final.odb TECH=build/tech \
      RC=tests/cases/check_rc_m3_resistance.tcl $PNR_RUN scripts/check_rc.tcl
+
+``tests/cases/check_rc_calibration_m5.tcl`` writes the lane's calibration
+with the M5 capacitance 10% low into a folder of its own. The set-up takes
+it from there into a separate tech folder, and the check then fails on the
+lane's M5 capacitance::
+
+   OUT=build/checks/calibration_bad tclsh tests/cases/check_rc_calibration_m5.tcl
+   tclsh scripts/techsetup.tcl $FLOW_HOME/platforms/asap7 build/checks/tech_bad build/checks/calibration_bad
+   PENDING=/dev/null LEVEL=valu_lane DESIGN=build/valu_lane/6_final.odb TECH=build/checks/tech_bad \
+     $PNR_RUN scripts/check_rc.tcl
+
+A calibration that names another level stops the set-up itself::
+
+   sed 's/(level) valu_lane/(level) valu_top/' flow/settings/rc_valu_lane.tcl \
+     > build/checks/calibration_bad/rc_valu_lane.tcl
+   tclsh scripts/techsetup.tcl $FLOW_HOME/platforms/asap7 build/checks/tech_bad build/checks/calibration_bad
+
+Correlation record
+------------------
+
+``scripts/correlation.py`` writes ``doc/correlation.rst``, the record of how
+well a run's estimates before extraction agreed with extraction. It reads
+the logs of ``make check-rc`` and ``make check-margins`` of both levels
+(``build/<level>/checks/check_rc.log`` and ``check_margins.log``). For each
+level it gives the R and C per um of every layer from M2 to the level's top
+routing layer, before extraction and from it, with the difference, and for
+each stage from synthesis to global route its margin, the worst excess of its
+slack over the extracted slack and the number of endpoints over the margin::
+
+   make check-rc check-margins LEVEL=valu_lane
+   make check-rc check-margins LEVEL=valu_top
+   make correlation RUN=r14
+
+The record names the run and the commit (the checkout's, marked when it has
+uncommitted changes, or the one that ``--commit`` gives). The layout tool's
+own messages in the logs are skipped, but every line of the checks must be
+understood. A margin must be taken against extraction and must equal the one
+in ``flow/settings/margins.tcl``. A missing or unfinished log, a line that
+is not understood, or a layer or stage without a figure makes the script
+exit 1 and write nothing. The record is made by the release run, from that
+run's own logs.
+
+The bad input is a lane log whose M5 capacitance line is given in the wrong
+unit::
+
+   mkdir -p build/checks/correlation_bad
+   sed -f tests/cases/correlation_wrong_unit.sed build/valu_lane/checks/check_rc.log \
+     > build/checks/correlation_bad/check_rc.log
+   cp build/valu_lane/checks/check_margins.log build/checks/correlation_bad/
+   python3 scripts/correlation.py --run trial --out build/checks/correlation.rst \
+     valu_lane=build/checks/correlation_bad
 
 Summed drop
 -----------
