@@ -69,7 +69,8 @@ the RTL and the sign-off command's early check on the placed DEF. A miss that
 
 | command | what it does |
 |---|---|
-| `make tech` | technology set-up from the installed kit into `build/tech` |
+| `make tech` | technology set-up from the installed kit into `build/tech` (`doc/setup.rst`) |
+| `make fit-rc LEVEL=... RUN=...` | a level's wire calibration from its routed database, into `flow/settings/rc_LEVEL.tcl` |
 | `make synth LEVEL=valu_lane` | synthesis of one level |
 | `make finish LEVEL=valu_top` | a level to GDS through floorplan, power grid, placement, clock tree, global and detailed route, ECO and finish (the top builds the lane and its views first) |
 | `make abstract LEVEL=valu_lane` | the lane to GDS, with its LEF and its slow, typical and fast timing views |
@@ -77,6 +78,7 @@ the RTL and the sign-off command's early check on the placed DEF. A miss that
 | `make equiv LEVEL=... EQUIV_NETLIST=...` | equivalence of a netlist with the level's RTL |
 | `make check-routed`, `check-rc`, `check-slvt`, `check-scan`, `check-reset`, `check-floorplan`, `check-margins` | the project's own checks of one level (`doc/checks.rst`) |
 | `make check-flat-timing`, `make check-ir-sum` | own checks across both levels, on sign-off's results |
+| `make correlation RUN=...` | `doc/correlation.rst` from the logs of `check-rc` and `check-margins` of both levels |
 | `make handoff` | each finished level's files for integration in `build/handoff`, with a manifest (`doc/handoff.rst`) |
 | `make check-abstract`, `make check-lib-model` | the lane's abstract against its routed DEF and pin band, and its timing views against the handed-off lane |
 | `make count-cells LEVEL=... STAGE=8_eco` | instances of one stage by class (`doc/checks.rst`) |
@@ -117,9 +119,11 @@ Every miss of sign-off and of the project's own checks stands in
   (r12f). Denser straps over the buffer macros and a narrower grid halo
   there took the drop at the buffers from 3.7% to under 2%.
 - Estimates: wire capacitance before extraction is 9 to 28% below the lane's
-  extraction (limit 5%), so the lane's placement, clock-tree and global-route
-  stages overstate slack beyond their margins; the top's stages before the
-  clock tree do too, mostly on port paths.
+  extraction (limit 5%, run r12), so the lane's placement, clock-tree and
+  global-route stages overstate slack beyond their margins; the top's stages
+  before the clock tree do too, mostly on port paths. Each level now has
+  wire figures of its own, fitted to its routed database of run r13, which
+  still have to pass on a layout routed with them (`doc/setup.rst`).
 - Flat timing of the whole unit repeats the setup miss of the top, by 3.1 ps.
 
 ## Documents
@@ -129,6 +133,7 @@ Every miss of sign-off and of the project's own checks stands in
 | `doc/plan.rst` | the plan: micro-architecture, floorplan, clocking, budgets, RTL freeze |
 | `doc/interface.rst` | ports, operation encodings, visible behaviour, lane interface |
 | `doc/design_review.rst` | review findings and the tests that cover them |
+| `doc/setup.rst` | the technology set-up: what is taken from the kit, cell lists, layers and the wire figures of each level |
 | `doc/checks.rst` | the project's own checks and their bad inputs |
 | `doc/integration.rst` | notes for instancing the unit: port budgets and clock latency, clocks, resets and restart, scan chains, supplies, lane placement, open items |
 | `doc/handoff.rst` | the files handed to integration and how they are made |
