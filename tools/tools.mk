@@ -13,6 +13,11 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_DEF_HOOK := tools/hooks/write_def.tcl
 PNR_SDC_HOOK := tools/hooks/check_sdc.tcl
 PNR_VERSION = $(shell $(PNR) -version)
+# Hold repair mends only the ends that miss the margin. Without it the
+# repair also padded ends that met it: 2,372 buffers for 10 short ends at
+# the top's global route (r12f), 1,517 for 71 in the lane's ECO (r14).
+PNR_HOLD_OPTIONS := -hold_missed_only
+export PNR_HOLD_OPTIONS
 
 # simulation
 SIM := poppy
