@@ -105,7 +105,7 @@ synth: tech $(SYNTH_NEEDS_$(LEVEL))
 # copy. Where a stage script writes no DEF, the hook writes it from the database.
 # $(call layout_stage,STAGE,FILE STEM,INPUT FILE,EXTRA INPUTS)
 define layout_stage
-	$(call staged,$(1) $(LEVEL),$(BUILD)/.$(1).sha,$(call stage_scripts,$(1)) $(LEVEL_TECH_FILES) $(BUILD)/1_synth.sdc $(3) $(4),$(PNR_VERSION) $(THREADS),\
+	$(call staged,$(1) $(LEVEL),$(BUILD)/.$(1).sha,$(call stage_scripts,$(1)) $(LEVEL_TECH_FILES) $(BUILD)/1_synth.sdc $(3) $(4),$(PNR_VERSION) $(THREADS) $(PNR_HOLD_OPTIONS),\
 	  $(BUILD)/$(2).odb $(BUILD)/$(2).def,$(LOGS)/$(1).log,\
 	  $(PNR_RUN) flow/$(1).tcl && \
 	  { [ -f $(BUILD)/$(2).def ] || STAGE_ODB=$(BUILD)/$(2).odb STAGE_DEF=$(BUILD)/$(2).def $(PNR_RUN) $(PNR_DEF_HOOK); })
@@ -292,9 +292,12 @@ correlation:
 	@[ -n "$(RUN)" ] || { echo "correlation: RUN must name the run whose checks are recorded"; exit 1; }
 	python3 scripts/correlation.py --run $(RUN) --out $(CORRELATION_OUT) $(foreach level,$(LEVELS),$(level)=build/$(level)/checks)
 
-# Both levels to GDS, a whole sign-off run of each, lane first, then the
-# project's own checks. Every check runs, and any failure fails the target.
+# The release run: both levels to GDS, a whole sign-off run of each at the
+# release bars, lane first, then the project's own checks, the hand-off with
+# its checks and the correlation record. Every step runs, and any failure
+# fails the target. RUN names the run in the record.
 SIGNOFF_OUT := build/signoff
+RUN ?= release
 LEVEL_CHECKS := check-floorplan check-routed check-slvt check-rc check-scan check-reset check-margins
 
 .PHONY: signoff
@@ -302,16 +305,23 @@ signoff:
 	$(MAKE) lane
 	$(MAKE) top
 	status=0; \
-	$(SIGNOFF) run signoff/valu_lane.toml --out $(SIGNOFF_OUT)/valu_lane || status=1; \
-	$(SIGNOFF) run signoff/valu_top.toml --out $(SIGNOFF_OUT)/valu_top || status=1; \
+	$(SIGNOFF) run signoff/valu_lane.toml --release --record --out $(SIGNOFF_OUT)/valu_lane || status=1; \
+	$(SIGNOFF) run signoff/valu_top.toml --release --record --out $(SIGNOFF_OUT)/valu_top || status=1; \
 	for level in valu_lane valu_top; do \
 	  for check in $(LEVEL_CHECKS); do \
 	    $(MAKE) $$check LEVEL=$$level CHECK_STAGE=6_final || status=1; \
+	  done; \
+	  for stage in 1_synth 4_place 5_cts 6_1_grt 8_eco; do \
+	    $(MAKE) count-cells LEVEL=$$level STAGE=$$stage || status=1; \
 	  done; \
 	  $(MAKE) equiv LEVEL=$$level EQUIV_NETLIST=build/$$level/8_eco.v || status=1; \
 	done; \
 	$(MAKE) check-flat-timing || status=1; \
 	$(MAKE) check-ir-sum || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) check-abstract || status=1; \
+	$(MAKE) check-lib-model || status=1; \
+	$(MAKE) correlation RUN=$(RUN) || status=1; \
 	exit $$status
 
 # Landing check: function at both levels, the flow at full size, the early

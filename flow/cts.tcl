@@ -406,7 +406,7 @@ with_output_to_variable before_repair {
 # repair at both corners
 repair_timing -setup -setup_margin $margin(cts)
 unset_dont_use $tech(hold_cells)
-repair_timing -hold -hold_margin $settings(cts,hold_margin)
+repair_timing -hold -hold_margin $settings(cts,hold_margin) {*}[views_hold_options]
 set_dont_use $tech(dont_use,layout)
 detailed_placement
 check_placement

@@ -193,8 +193,16 @@ if {[string match extracted* $parasitics]} {
 }
 if {[eco_short min $settings(eco,hold_margin)]} {
   unset_dont_use $tech(hold_cells)
-  repair_timing -hold -hold_margin $settings(eco,hold_margin)
+  repair_timing -hold -hold_margin $settings(eco,hold_margin) {*}[views_hold_options]
   set_dont_use $tech(dont_use,layout)
+}
+
+# On extracted wires, setup ends still short of the margin are mended by
+# sizing alone, after the hold buffers: in r13 the lane's reset input ended
+# 1.7 ps short in sign-off behind its hold buffers, and the top's dispatch
+# and store-buffer inputs up to 9.1 ps.
+if {[string match extracted* $parasitics] && [eco_short max $settings(eco,setup_margin)]} {
+  repair_timing -setup -setup_margin $settings(eco,setup_margin) -skip_buffering
 }
 
 # Every input port but the clocks meets a buffer first, as the electrical

@@ -84,7 +84,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $margin(grt)
 unset_dont_use $tech(hold_cells)
-repair_timing -hold -hold_margin $settings(grt,hold_margin)
+repair_timing -hold -hold_margin $settings(grt,hold_margin) {*}[views_hold_options]
 set_dont_use $tech(dont_use,layout)
 detailed_placement
 check_placement

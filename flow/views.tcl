@@ -22,6 +22,14 @@ proc views_read {corners} {
   }
 }
 
+# Options of the layout tool's own for hold repair, from tools/tools.mk
+proc views_hold_options {} {
+  if {[info exists ::env(PNR_HOLD_OPTIONS)]} {
+    return $::env(PNR_HOLD_OPTIONS)
+  }
+  return {}
+}
+
 # worst slack, total of the misses and their count in one path group
 proc views_slack {corner group delay} {
   with_output_to_variable worst_text {

@@ -26,6 +26,8 @@ set settings(supply_pin_layer) M6
 set settings(pin_band) 1.08
 set settings(pin_band_layers) {M1 M2 M3 M4 M6}
 set settings(pin_band_rail_gap) 0.096
+# rows end this far below the pins, in um
+set settings(pin_row_gap) 0.1
 
 # routing
 set settings(min_layer) M2
@@ -62,7 +64,11 @@ set settings(grt,hold_margin) 5
 set settings(route,end_iteration) 64
 
 # ECO on the routed database
-set settings(eco,hold_margin) 5
+# The lane's hold is judged again in the whole unit's flat timing, where it
+# read 1 ps under the lane's own (r12f). With the repair now mending only the
+# ends that miss the margin, the ECO stage holds them to 8 ps.
+set settings(eco,hold_margin) 8
+set settings(eco,setup_margin) 3
 # SLVT share after the ECO stage, under the cap of 28% (ps of setup slack
 # that a cell swapped to LVT keeps)
 set settings(eco,slvt_target) 0.265

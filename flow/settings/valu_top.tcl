@@ -79,6 +79,7 @@ set settings(route,end_iteration) 64
 
 # ECO on the routed database
 set settings(eco,hold_margin) 5
+set settings(eco,setup_margin) 3
 # SLVT share after the ECO stage, under the cap of 28% (ps of setup slack
 # that a cell swapped to LVT keeps)
 set settings(eco,slvt_target) 0.265
