@@ -66,9 +66,13 @@ set_input_delay {*}$mem_clocked -min 0 [get_ports {ld_valid ld_data[*] st_ready}
 set_output_delay {*}$mem_clocked -max 500 [get_ports {ld_ready st_valid st_data[*]}]
 set_output_delay {*}$mem_clocked -min 0 [get_ports {ld_ready st_valid st_data[*]}]
 
-# The test inputs get their delay in the flow only, see the bound below.
+# The test inputs get their delay in the flow only, see the bound below. It
+# counts from the clock's edge, as the resets' does: from the registers' mean
+# arrival (431.6 ps at SS) the bound below kept that latency, 19 ends missed
+# it by up to 419 ps after the tree, and setup repair put 1,268 buffers on
+# the shift enable's tree chasing them (r12f).
 if {$valu_mode eq "flow"} {
-  set_input_delay {*}$core_clocked 0 [get_ports {scan_en scan_mode}]
+  set_input_delay -clock core_clk 0 [get_ports {scan_en scan_mode}]
 }
 
 # Chains 0 to 15 shift on core_clk and 16 and 17 on mem_clk, with a fifth of
