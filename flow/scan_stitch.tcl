@@ -221,6 +221,20 @@ proc scan_port_net {name} {
   return $net
 }
 
+# Each lane chain leaves through a buffer of its own. The last flop's QN
+# often feeds the lane's logic too, and a port on that net met logic with
+# no buffer between (r13: scan_out[4] on wbk_reg[19]'s output inverter).
+proc scan_port_buffer {index net location} {
+  global block db settings
+  set buffer [odb::dbInst_create $block [$db findMaster $settings(port_buffer)] scan_out_buffer_$index]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block scan_out_net_$index]
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
 # lockup latch
 proc scan_lockup {name clock_net data_net location} {
   global block db tech
@@ -275,6 +289,7 @@ if {$level eq "valu_lane"} {
   for {set i 0} {$i < $settings(scan_chains)} {incr i} {
     set order [scan_fix_end [scan_walk [lindex $strips $i] $band] core_clk]
     set out [scan_link $order [scan_port_net scan_in\[$i\]]]
+    set out [scan_port_buffer $i $out [[lindex $order end] getLocation]]
     scan_drive_port scan_out\[$i\] $out
     scan_record $i [llength $order] [llength $order] [lindex $order 0] [lindex $order end]
   }
@@ -355,6 +370,7 @@ if {$level eq "valu_lane"} {
     set i [expr {$core_chains + $k}]
     set order [scan_fix_end [scan_walk [lindex $strips $k] $band] mem_clk]
     set out [scan_link $order [scan_port_net scan_in\[$i\]]]
+    set out [scan_port_buffer $i $out [[lindex $order end] getLocation]]
     scan_drive_port scan_out\[$i\] $out
     scan_record $i [llength $order] [llength $order] [lindex $order 0] [lindex $order end]
   }

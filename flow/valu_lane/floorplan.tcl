@@ -193,7 +193,7 @@ for {set s 0} {$s < $settings(slices)} {incr s} {
 }
 lane_spread $control $control_x0 [expr {$control_x0 + $control_w}] $height $settings(pin_layer)
 
-# The rows under the pin band are taken out. Their rails meet no strap via
+# The rows under the pins are taken out. Their rails meet no strap via
 # beside the pins, and a buffer there dropped 7.6% of the supply (r11).
 #
 # The band along the pin edge is closed to the lane's own wires on every
@@ -202,11 +202,16 @@ lane_spread $control $control_x0 [expr {$control_x0 + $control_w}] $height $sett
 # band open, is true. The lane leaves each pin on its own M5 track. With the
 # lane's M4 and M6 up to 24 nm from the edge and the abstract's obstructions
 # there, the top's pads shorted at the pins (r12f: 33 router violations).
+#
+# The rows go down to below the pins' ends, since the pins cut the M5 straps
+# short: the two rails above the pins' ends kept 8 and 9 of their 47 strap
+# vias, and the row between them dropped 7.5% of VDD (r13).
 set band_depth [expr {ceil($settings(pin_band) / $row_h - 1e-9) * $row_h}]
 set clear [expr {round($band_depth * $dbu)}]
+set row_depth [expr {ceil(($settings(pin_depth) + $settings(pin_row_gap)) / $row_h - 1e-9) * $row_h}]
 set top [expr {round($height * $dbu)}]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] >= $top - $clear} {
+  if {[[$row getBBox] yMin] >= $top - round($row_depth * $dbu)} {
     odb::dbRow_destroy $row
   }
 }
