@@ -350,10 +350,13 @@ in small spots away from the columns (run r06).
 
 The lane's size follows from its cell area. At 66% utilization of the area
 that the macro columns with their 2 um halos and channels leave free, the
-8,852 um2 of the scan netlist's cells need 13,412 um2, and the columns take
-6,547 um2. At the plan's aspect the column of 136 um and the 12 um band set
-the height, so the lane is 133.056 x 150.120 um (run r06). That is 4% larger
-than the plan's estimate of 140 x 135 um, which had no channels.
+8,832 um2 of the scan netlist's cells need 13,382 um2, and the columns with
+their halos take 5,725 um2 (run r14). The column of 136 um and the 12 um
+band set the height of 150.120 um, and the width rounds to whole M5 pitches
+and sites of the four slices, so the lane is 127.872 x 150.120 um
+(19,196 um2, 65.5% effective utilization). Run r06, from an earlier scan
+netlist and keep-out, gave 133.056 um. The outline is 2% larger than the plan's
+estimate of 140 x 135 um, which had no channels.
 
 The top places the lanes two by two about a horizontal spine. ``u_lane_0``
 (south-west) and ``u_lane_1`` (south-east) are placed R0, and ``u_lane_2``
