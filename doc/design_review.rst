@@ -6,7 +6,9 @@ work, and worked concrete cases through them. A second reading of the plan
 followed with five more cases (rows 12 to 16). The fixes for rows 13 and 14
 moved every lane resource under the sequencer's control, which changed the
 architecture, so the specification was worked through again for cases of the
-same kind (rows 17 to 27). The table keeps every finding, the fix that is
+same kind (rows 17 to 27). The closure of both levels added the findings of
+rows 28 to 38, from layouts, sign-off runs and the benches' mutants. The
+table keeps every finding, the fix that is
 now in the plan and the specification (``doc/plan.rst``,
 ``doc/interface.rst``), and the bench run or flow run that covers it. Bench
 runs are named by their plusargs (``tb/README.rst``).
@@ -242,3 +244,86 @@ runs are named by their plusargs (``tb/README.rst``).
      - minor
      - Derived in ``doc/plan.rst`` from the first synthesis.
      - ``runs/``
+   * - 28
+     - The top's router left 33 violations at the lanes' pin edges (r12f):
+       its via pads on control pins 0.096 um apart met each other or the
+       lane's abstract, whose M4 and M6 obstructions reached within 24 nm of
+       the edge, because the lane routed its own wires there.
+     - serious
+     - The lane closes a band of 1.08 um along the pin edge to its own wires
+       on every layer but M5, its pins reach 1.44 um down so that it takes
+       them below the band, and control pins stand 0.144 um apart.
+     - r13 and later: the top's route ends with no router violation;
+       ``make check-abstract``
+   * - 29
+     - The top's grid fed the lanes through M7 and M8 straps every 10.8 um,
+       and the lanes dropped 2.35% of VDD with their power counted (r12f).
+     - serious
+     - M7 and M8 straps every 5.4 um over the whole die, sized in
+       ``doc/plan.rst``.
+     - sign-off's ir check of the top (r13: 0.82% and 0.90%)
+   * - 30
+     - A lane scan chain ended on a flop whose output also fed the lane's
+       logic, so the ``scan_out`` port met logic with no buffer (r13).
+     - minor
+     - Every lane chain leaves through a buffer of its own.
+     - sign-off's electrical check of the lane
+   * - 31
+     - The deeper lane pins cut the M5 straps, and the row under them was
+       fed through 8 strap vias instead of 47 (7.49% of VDD, r13).
+     - serious
+     - The rows are cleared to 0.1 um below the pins' ends.
+     - sign-off's ir check of the lane
+   * - 32
+     - The east buffer macros' read clocks hung on late tree nets, so their
+       inputs took 146 ps of hold buffers and missed setup by 9.1 ps (r13).
+     - serious
+     - The macros' clock buffers may reach 160 um for an early tree net.
+     - sign-off's slack check of the top
+   * - 33
+     - The flow's constraints gave ``scan_en`` and ``scan_mode`` their input
+       delay from the registers' mean arrival, which the bound from the pin
+       kept, so 19 ends missed by up to 419 ps after the tree and 1,268
+       buffers went onto the shift enable's tree (r12f).
+     - minor
+     - Their input delay counts from the clock's edge, as the resets' does.
+     - the clock tree stage's report; ``make count-cells``
+   * - 34
+     - With a minimum input delay of 0, every lane boundary register took
+       hold buffers at its D pin, and those on the reset's loads cost their
+       setup (-1.7 ps, r13).
+     - serious
+     - The lane's inputs hold from 15 ps after the clock, the least clock to
+       output of the top's launching registers at FF.
+     - sign-off's slack check of the lane; ``make check-flat-timing``
+   * - 35
+     - Hold repair padded ends that already met its margin: 2,372 buffers
+       for 10 short ends at the top's global route (r12f).
+     - minor
+     - Hold repair mends only the ends that miss the margin
+       (``tools/tools.mk``).
+     - ``make count-cells``
+   * - 36
+     - A bank write reservation left standing through a core reset held
+       the bank's first write one cycle (mutant 96 of r12f survived).
+     - minor
+     - No design change; the bench checks the latency of such a write.
+     - ``test=reservations``
+   * - 37
+     - A register-file read enable stuck at 1 changes no output (mutant 24
+       survives).
+     - minor
+     - No design change; an assertion bound to every lane checks that a
+       macro reads only two cycles after its bank was asked for. Sign-off's
+       bench may not reach inside the design, so it runs in ``make sim``
+       only.
+     - ``tb/valu_lane_reads.sv``
+   * - 38
+     - One wire fit served both levels, and the lane routes denser: its
+       capacitance before extraction was 9 to 28% low, and the clock tree's
+       estimates put the dispatch's gated branch 80 ps later than
+       extraction did (r13).
+     - serious
+     - Each level has its own calibration, fitted on its routed database
+       (``make fit-rc``).
+     - ``make check-rc``, ``make check-margins``, ``doc/correlation.rst``
