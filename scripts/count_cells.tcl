@@ -78,7 +78,7 @@ set classes {
   {hold buffers} buffer {^hold\d+$}
   {timing buffers} buffer {^rebuffer\d+$}
   {design repair buffers} buffer {^(load_slew|max_length|wire)\d+$}
-  {port buffers} buffer {^(input|port)_buffer_\d+$}
+  {port buffers} buffer {^(input_buffer|port_buffer|scan_out_buffer)_\d+$}
   {scan enable tree} buffer {^scan_enable_}
   {taps and end caps} tap {}
   {tie cells} tie {}
