@@ -314,13 +314,21 @@ Size
 ----
 
 ``LANE_ARRAYS`` was set at the first synthesis of both levels (run r01 in
-``runs/``). With two arrays a lane synthesized to about 60,000 cells and the
-top to about 29,500, so the unit is about 270,000 cells before layout, and
-the clock trees, repair buffers, taps and tie cells of layout bring it to
-about 315,000 placed instances. Every level stays well under the 110,000
-cells that one sign-off run can take. One array a lane would give about
-42,000 cells a lane and 200,000 for the unit, far from the target, so
-``LANE_ARRAYS`` is 2.
+``runs/``). With two arrays a lane synthesizes to 59,910 cells and the top
+to 27,817 (r15), so the unit is about 267,000 cells before layout. One
+array a lane would give about 42,000 cells a lane and 200,000 for the unit,
+far from the target, so ``LANE_ARRAYS`` is 2.
+
+The plan first expected the clock trees, repair buffers, taps and tie cells
+to bring the unit to about 315,000 placed instances, and counted no timing
+repair. The layout of r15 measures 335,132 placed instances and 358,146
+after the ECO stage, with each lane counted four times. A lane grows from
+59,910 to 78,223 instances, of which 11,639 are timing buffers, 3,076 hold
+buffers and 3,438 taps, and the top from 27,817 to 45,258, of which 8,177
+are timing buffers, 3,014 slew and wire-length buffers and 1,602 hold
+buffers (``runs/r14_calibration_hold_and_size.rst`` breaks each level down
+by class). Every level stays well under the 110,000 cells that one sign-off
+run can take.
 
 Floorplan
 ---------
@@ -335,7 +343,11 @@ east side, unmirrored, so that their pins face west into theirs. The banks of
 a column stand 8 um apart. Along the north edge runs an interface band of
 12 um that holds the boundary registers, and every lane signal pin sits on
 that edge on M5, each slice's quarter of ``ldw_data`` and ``std_data`` above
-the slice and the control ports in the middle.
+the slice and the control ports in the middle. Control pins stand every third M5
+track (0.144 um), and every pin reaches 1.44 um into the lane. The first
+1.08 um along the edge are closed to the lane's own wires on every layer but
+M5, and hold no rows down to below the pins' ends, so the top's router has
+free M4 and M6 tracks there for its via pads on the pins (run r13).
 
 The macros block M1 to M4, so a column leaves only M6 to the wires that
 cross it, and the placed lane has about 2,400 nets across each column inside
