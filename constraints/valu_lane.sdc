@@ -51,14 +51,8 @@ set outside [expr {0.6 * $core_period}]
 set clocked [at_mean_arrival core_clk]
 set lane_inputs [get_ports {core_rst_n iss_* ldw_* scan_in[*]}]
 set lane_outputs [get_ports {std_* rdp_* wbk_* scan_out[*]}]
-# The top drives every lane input from a register or latch of its own
-# (spine registers, lane_rst_n, scan flops and lockup latches), whose clock
-# to output at FF is over 15 ps, so the inputs' hold budget starts there. With 0, every
-# boundary register took hold buffers at its D pin, and those on the
-# reset's loads cost their setup (-1.7 ps, r13). Flat timing checks the
-# split.
 set_input_delay {*}$clocked -max $outside $lane_inputs
-set_input_delay {*}$clocked -min 15 $lane_inputs
+set_input_delay {*}$clocked -min 0 $lane_inputs
 set_output_delay {*}$clocked -max $outside $lane_outputs
 set_output_delay {*}$clocked -min 0 $lane_outputs
 
