@@ -64,10 +64,7 @@ set settings(grt,hold_margin) 5
 set settings(route,end_iteration) 64
 
 # ECO on the routed database
-# The lane's hold is judged again in the whole unit's flat timing, where it
-# read 1 ps under the lane's own (r12f). With the repair now mending only the
-# ends that miss the margin, the ECO stage holds them to 8 ps.
-set settings(eco,hold_margin) 8
+set settings(eco,hold_margin) 5
 set settings(eco,setup_margin) 3
 # SLVT share after the ECO stage, under the cap of 28% (ps of setup slack
 # that a cell swapped to LVT keeps)

@@ -172,33 +172,3 @@ place_pins -hor_layers $settings(pin_layers) -ver_layers M5 \
 foreach obstruction $closed {
   odb::dbObstruction_destroy $obstruction
 }
-
-# Every input port but the clocks and the shift enable meets a buffer at its
-# pin, as the electrical sign-off asks. Put in here, the buffers are timed by
-# every repair that follows; put in by the ECO stage after the repairs, they
-# cost the dispatch inputs 37 ps of setup (r12). The shift enable gets a tree
-# of its own after placement. The ECO stage still buffers any input that has
-# lost its buffer by then.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" ||
-      $name in $clock_ports || $name eq "scan_en" || ![llength [$net getITerms]]} {
-    continue
-  }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  incr port_buffers
-  set buffer [insert_buffer -net [$net getName] -buffer_cell $settings(port_buffer) -location $location \
-    -buffer_name input_buffer_$port_buffers -net_name input_net_$port_buffers]
-  # placed by the global placer with the other cells
-  [$block findInst [get_full_name $buffer]] setPlacementStatus NONE
-}
-puts "top: $port_buffers input ports given a buffer"
