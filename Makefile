@@ -295,7 +295,11 @@ correlation:
 # The release run: both levels to GDS, a whole sign-off run of each at the
 # release bars, lane first, then the project's own checks, the hand-off with
 # its checks and the correlation record. Every step runs, and any failure
-# fails the target. RUN names the run in the record.
+# fails the target. RUN names the run in the record. The release compares
+# its figures with runs/signoff.csv, which a run of its own writes
+# (signoff run ... --record) and which is committed first. The top's run
+# counts the lane's power and judges the levels from the lane's run, so the
+# lane's comes first.
 SIGNOFF_OUT := build/signoff
 RUN ?= release
 LEVEL_CHECKS := check-floorplan check-routed check-slvt check-rc check-scan check-reset check-margins
@@ -305,8 +309,8 @@ signoff:
 	$(MAKE) lane
 	$(MAKE) top
 	status=0; \
-	$(SIGNOFF) run signoff/valu_lane.toml --release --record --out $(SIGNOFF_OUT)/valu_lane || status=1; \
-	$(SIGNOFF) run signoff/valu_top.toml --release --record --out $(SIGNOFF_OUT)/valu_top || status=1; \
+	$(SIGNOFF) run signoff/valu_lane.toml --release --out $(SIGNOFF_OUT)/valu_lane || status=1; \
+	$(SIGNOFF) run signoff/valu_top.toml --release --out $(SIGNOFF_OUT)/valu_top || status=1; \
 	for level in valu_lane valu_top; do \
 	  for check in $(LEVEL_CHECKS); do \
 	    $(MAKE) $$check LEVEL=$$level CHECK_STAGE=6_final || status=1; \
