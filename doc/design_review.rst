@@ -293,8 +293,11 @@ runs are named by their plusargs (``tb/README.rst``).
        hold buffers at its D pin, and those on the reset's loads cost their
        setup (-1.7 ps, r13).
      - serious
-     - The lane's inputs hold from 15 ps after the clock, the least clock to
-       output of the top's launching registers at FF.
+     - Hold repair mends only the ends that miss its margin (row 35), and
+       the ECO stage sizes the ends left short of setup. A minimum input
+       delay of 15 ps, the least clock to output of the top's launching
+       registers, was tried (r14, r15) and dropped, because the lane's
+       locked port limits hold its inputs from 0 (sign-off's sdc check).
      - sign-off's slack check of the lane; ``make check-flat-timing``
    * - 35
      - Hold repair padded ends that already met its margin: 2,372 buffers
