@@ -303,6 +303,15 @@ with clocks propagated and the port budgets counted from the mean clock
 arrival as in sign-off. For every clock the check reports the worst setup and
 hold slack, and it fails on a negative one.
 
+The top's functional constraints take setup at the lanes' ``scan_in`` pins
+out of the timing, because with ``scan_en`` at 0 no register reads them
+(``constraints/valu_top.sdc``). That exception names the lane pins as
+endpoints, which they are only while the lanes are timing views. Flat, the
+paths run on through the pins to the first flop of each lane chain, so the
+check adds the same exception through the pins in the functional mode. Without
+it, r16 read -24.2 ps there, at ``u_lane_3/u_issue.load_data[111]``'s scan
+input.
+
 A net that reaches a lane pin gets its wire from both files: the top's part
 from the top's entry and the lane's part from the entry of the pin's net in
 the lane's file. In run r12f, 1,866 of the 1,893 top nets at the lane pins

@@ -286,6 +286,13 @@ if {$parasitics eq "spef"} {
 # the mean clock arrival at the registers.
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 read_sdc [file join $sdc_dir valu_top.$mode.sdc]
+# The top's constraints take setup at the lanes' scan inputs out of the
+# functional mode at the lane pins, which are endpoints only while the lanes
+# are timing views. Flat, the same paths run on through the pins to the first
+# flop of each lane chain, so here the exception goes through them.
+if {$mode ne "shift"} {
+  set_false_path -setup -through [get_pins {u_lane_*/scan_in[*]}]
+}
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 } else {
