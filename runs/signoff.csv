@@ -1,31 +1,31 @@
 name,figure,value
 valu_lane,bench_cycles,1608
-valu_lane,cell_area_um2,10227.8
-valu_lane,core_area_um2,19127.1
+valu_lane,cell_area_um2,10339.3
+valu_lane,core_area_um2,18989
 valu_lane,die_area_um2,19196.1
 valu_lane,excepted_endpoints,0
 valu_lane,exceptions,2
-valu_lane,hold_slack_ns,0.006415
+valu_lane,hold_slack_ns,0.004184
 valu_lane,period_ns,0.7407
-valu_lane,power_mw,171.819
-valu_lane,setup_slack_ns,0.00919
-valu_lane,synth_cells,61745
+valu_lane,power_mw,172.228
+valu_lane,setup_slack_ns,0.033969
+valu_lane,synth_cells,59894
 valu_lane,timed_endpoints,41120
-valu_lane,wire_length_um,658177
+valu_lane,wire_length_um,654541
 valu_top,bench_arrays,8
 valu_top,bench_cycles,636
 valu_top,bench_int8_macs_per_cycle,128
-valu_top,cell_area_um2,6356.06
+valu_top,cell_area_um2,5979.68
 valu_top,core_area_um2,23873.9
 valu_top,die_area_um2,103079
 valu_top,excepted_endpoints,7752
 valu_top,exceptions,11
-valu_top,hold_slack_ns,0.007741
+valu_top,hold_slack_ns,0.005228
 valu_top,int8_macs_per_array_cycle,16
 valu_top,max_delays_ns,11.7407
 valu_top,period_ns,0.7407
-valu_top,power_mw,820.168
-valu_top,setup_slack_ns,-0.002202
-valu_top,synth_cells,27704
+valu_top,power_mw,132.683
+valu_top,setup_slack_ns,0.008348
+valu_top,synth_cells,27634
 valu_top,timed_endpoints,34352
-valu_top,wire_length_um,478533
+valu_top,wire_length_um,471977
