@@ -261,7 +261,7 @@ runs are named by their plusargs (``tb/README.rst``).
      - serious
      - M7 and M8 straps every 5.4 um over the whole die, sized in
        ``doc/plan.rst``.
-     - sign-off's ir check of the top (r13: 0.82% and 0.90%)
+     - sign-off's ir check of the top; the grid trials of r13
    * - 30
      - A lane scan chain ended on a flop whose output also fed the lane's
        logic, so the ``scan_out`` port met logic with no buffer (r13).

@@ -95,7 +95,9 @@ exactly. doc/plan.rst gives the arithmetic.
      - 1.21%
 
 With M7 and M8 at 5.4 um, sign-off's quick run of the r13 top read 0.82% of
-VDD and 0.90% of VSS with all power counted (r12f: 2.35% and 2.11%).
+VDD and 0.90% of VSS. That run found no whole run of the lane, so it counted
+the lanes' macros and no lane power; the trial above, with the lanes' power,
+is the better guide until a whole run.
 
 Stage margins in functional mode
 --------------------------------

@@ -79,8 +79,8 @@ Results
      - 0.91% / 0.89%
      - 0.91% / 0.89%
    * - top IR drop VDD / VSS (sign-off)
-     - 2.35% / 2.11%
-     - 0.82% / 0.90%
+     - 2.35% / 2.11% (lanes' power counted)
+     - 0.82% / 0.90% (lanes' power not counted)
    * - flat setup / hold, SS and FF
      - -3.1 / +5.4
      - +24.9 / +5.6
