@@ -24,7 +24,7 @@ valu_top,hold_slack_ns,0.005228
 valu_top,int8_macs_per_array_cycle,16
 valu_top,max_delays_ns,11.7407
 valu_top,period_ns,0.7407
-valu_top,power_mw,132.683
+valu_top,power_mw,821.595
 valu_top,setup_slack_ns,0.008348
 valu_top,synth_cells,27634
 valu_top,timed_endpoints,34352
