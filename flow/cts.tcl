@@ -249,22 +249,24 @@ dict for {key iterms} $groups {
 # further than settings(cts,port_skew) from the mean is moved: an early one
 # gets a delay buffer of its own ahead of its clock pin, and a late one on a
 # plain branch is hung on the tree net nearby whose arrival brings it nearest
-# the mean. Scan ports are left out, since shift mode runs at a tenth of the
-# rate.
+# the mean. The scan ports count too, since the constraints time them in the
+# functional mode as well (r17 left two chain ends 68 ps late at SS). The
+# inputs that the functional mode holds constant, settings(cts,port_held),
+# are left out: they reach every scan flop, and sign-off counts none of them.
 proc cts_port_registers {} {
+  global settings
   set block [ord::get_db_block]
+  set held {}
+  if {[info exists settings(cts,port_held)]} {
+    set held $settings(cts,port_held)
+  }
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {![string match scan_* [get_name $port]]} {
+    if {[get_name $port] ni $held} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_* [get_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set pins {}
   foreach path [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1 -path_delay max] {
     lappend pins [get_full_name [get_property $path endpoint]]
@@ -293,13 +295,36 @@ proc cts_port_registers {} {
 if {[info exists settings(cts,port_skew)]} {
   estimate_parasitics -placement
   set port_moves {}
+  set port_taken {}
   set port_checked 0
   set clock_names [lmap clock [all_clocks] {get_name $clock}]
   foreach clock $clock_names {
     set port_mean($clock) [mean_clock_arrival $clock slow]
   }
   set delay_cells $settings(cts,port_delay_cells)
+
+  # furthest from the mean first, so the worst registers pick their nets
+  # before the bound on moves per net runs out
+  set order {}
   foreach inst [cts_port_registers] {
+    set off 0.0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set root [lindex [cts_root [$iterm getNet]] 0]
+      if {$root ni $clock_names} {
+        continue
+      }
+      set arrival [cts_arrival slow $root [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+      if {$arrival ne ""} {
+        set off [expr {max($off, abs($arrival - $port_mean($root)))}]
+      }
+    }
+    lappend order [list $off $inst]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    set inst [lindex $entry 1]
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
         continue
@@ -353,6 +378,10 @@ if {[info exists settings(cts,port_skew)]} {
           if {$distance > $settings(cts,port_reach) || $net eq $from} {
             continue
           }
+          if {[dict exists $port_taken [$net getName]] &&
+              [dict get $port_taken [$net getName]] >= $settings(cts,port_net_moves)} {
+            continue
+          }
           set driven [cts_arrival slow $root [get_pins $name/Y]]
           if {$driven ne "" && $driven < $arrival} {
             lappend ranked [list [expr {abs($driven - $port_mean($root)) + 0.5 * $distance}] $net]
@@ -376,6 +405,9 @@ if {[info exists settings(cts,port_skew)]} {
         }
         $iterm disconnect
         $iterm connect $best
+        if {$best ne $from} {
+          dict incr port_taken [$best getName]
+        }
         lappend port_moves [format "%s: %.1f ps late, on %s, now %.1f ps from the mean" \
           $pin_name $off [$best getName] [expr {$best_arrival - $port_mean($root)}]]
       } else {

@@ -67,6 +67,13 @@ set settings(cts,hold_margin) 8
 set settings(cts,port_skew) 20
 set settings(cts,port_delay_cells) {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 set settings(cts,port_reach) 40
+# Late port registers that one tree net may take: with no bound, 44 went
+# onto one BUFx12 leaf, whose 83 pins then saw 61.5 ps of clock slew at TT
+# against 60 ps (r16)
+set settings(cts,port_net_moves) 8
+# The functional mode holds the test controls at 0, so sign-off counts no
+# register by them alone
+set settings(cts,port_held) {scan_en scan_mode}
 
 # global route
 set settings(grt,clock_min_layer) M4
@@ -80,6 +87,9 @@ set settings(route,end_iteration) 64
 # ECO on the routed database
 set settings(eco,hold_margin) 5
 set settings(eco,setup_margin) 3
+# clock pin slew past which the ECO stage splits a clock wire, 20 ps inside
+# the 150 ps limit at SS
+set settings(eco,clock_slew) 130
 # SLVT share after the ECO stage, under the cap of 28% (ps of setup slack
 # that a cell swapped to LVT keeps)
 set settings(eco,slvt_target) 0.265
