@@ -216,12 +216,16 @@ again. A layer that fewer than 200 nets carry keeps its base figure, and a
 level without a calibration takes the base throughout. The file is
 committed and is never edited by hand.
 
-The calibrations in use both come from run r13, in which the top extracts
-in the flow again now that its router shorts are gone (record
-``runs/r13_pin_band_and_grid.rst``). Resistance agrees with the base within
-0.1% on every layer. The lane's capacitance is 15 to 28% above the base on
-every layer. The top's is within 3% of it on M3 to M5, and 7 to 21% above
-it on M2, M6 and M7.
+The lane's calibration comes from run r13, in which the top extracts in the
+flow again now that its router shorts are gone (record
+``runs/r13_pin_band_and_grid.rst``). The top's was fitted again on run r14,
+whose top is sparser than r13's (``runs/r14_calibration_hold_and_size.rst``),
+and once more on run r18, since on r17 the r14 figures read M3 3.1% high
+with a fit error of 1.0%, too close to the 5% bound to pass
+(``runs/r19_release.rst``).
+Resistance agrees with the base within 0.1% on every layer. The lane's
+capacitance is 15 to 28% above the base on every layer, and the top's, on
+its sparser wiring, is below the lane's on every layer.
 
 .. list-table::
    :header-rows: 1
@@ -234,37 +238,37 @@ it on M2, M6 and M7.
    * - M2
      - 0.0297076
      - 0.228863
-     - 0.0297124
-     - 0.223304
+     - 0.0297137
+     - 0.209311
    * - M3
      - 0.031286
      - 0.197513
-     - 0.0312792
-     - 0.158422
+     - 0.0312811
+     - 0.138051
    * - M4
      - 0.018036
      - 0.219635
-     - 0.0180332
-     - 0.190044
+     - 0.018033
+     - 0.178084
    * - M5
      - 0.0189929
      - 0.215167
-     - 0.0189895
-     - 0.174071
+     - 0.0189899
+     - 0.161154
    * - M6
      - 0.0118795
      - 0.201927
-     - 0.0118801
-     - 0.189
+     - 0.0118809
+     - 0.17982
    * - M7
      - (base)
      - (base)
-     - 0.0125086
-     - 0.162908
+     - 0.0125102
+     - 0.154855
 
 The lane's figures were fitted on 81,465 routed nets and the top's on
-50,758. The fit error of each capacitance is between 0.4% and 1.5%, the
-largest on the top's M7, which only 1,828 nets carry.
+47,068. The fit error of each capacitance is between 0.4% and 1.2%, the
+largest on the top's M7, which only 2,473 nets carry.
 
 A calibration passes on the database it was fitted on by construction, so
 that pass proves little. The real test is ``make check-rc`` on the next run
