@@ -497,7 +497,9 @@ it, and fails as too few nets to judge otherwise. It passes when the
 deviation of the rc file from extraction, widened by twice the standard error
 of the fitted figure, stays within 5%, so a pass holds at about 95%
 confidence. A deviation inside 5% that does not clear the limit by twice the
-error also fails as too few nets to judge. The error is the sandwich (HC0)
+error is undecided, and fails like a miss. A miss or an undecided layer that
+``signoff/pending`` lists (``check_rc_<level>_capacitance`` or
+``_resistance``) is reported as open. The error is the sandwich (HC0)
 estimate, because the spread of net capacitance grows with length and a few
 long nets weigh heavily. Each layer and quantity prints one line with both
 figures, the deviation, the fit error and the number of nets::

@@ -389,8 +389,15 @@ foreach quantity {r c} {
         result 0 $text
       }
     } elseif {abs($deviation) + 2.0 * $error > $tolerance} {
-      result 0 [format "%s: too few nets to judge, %s, %d nets (limit %.0f%% with twice the fit error)" \
+      # undecided is no pass; listed, it stays open like a miss
+      set text [format "%s: undecided, within the limit only without twice the fit error, %s, %d nets (limit %.0f%% with twice the fit error)" \
         $name $compared $carried($layer) $tolerance]
+      set key check_rc_${level}_[dict get {c capacitance r resistance} $quantity]
+      if {[pending_listed $key]} {
+        listed "$text, listed as $key"
+      } else {
+        result 0 $text
+      }
     } else {
       result 1 [format "%s: %s, %d nets (limit %.0f%% with twice the fit error)" \
         $name $compared $carried($layer) $tolerance]
