@@ -7,7 +7,7 @@ followed with five more cases (rows 12 to 16). The fixes for rows 13 and 14
 moved every lane resource under the sequencer's control, which changed the
 architecture, so the specification was worked through again for cases of the
 same kind (rows 17 to 27). The closure of both levels added the findings of
-rows 28 to 38, from layouts, sign-off runs and the benches' mutants. The
+rows 28 to 40, from layouts, sign-off runs and the benches' mutants. The
 table keeps every finding, the fix that is
 now in the plan and the specification (``doc/plan.rst``,
 ``doc/interface.rst``), and the bench run or flow run that covers it. Bench
@@ -330,3 +330,22 @@ runs are named by their plusargs (``tb/README.rst``).
      - Each level has its own calibration, fitted on its routed database
        (``make fit-rc``).
      - ``make check-rc``, ``make check-margins``, ``doc/correlation.rst``
+   * - 39
+     - The clock tree stage moved late port registers onto nearby early
+       tree nets without a bound, and hung 44 of them on one BUFx12 leaf,
+       whose 83 clock pins then saw 61.5 ps of slew at TT against 60 ps
+       (r16).
+     - minor
+     - One tree net takes at most eight moved port registers
+       (``settings(cts,port_net_moves)``).
+     - sign-off's clocks check of the top
+   * - 40
+     - The clock tree stage left the scan ports out of its port
+       registers, but the constraints time them in functional mode too, so
+       sign-off counts the chains' end registers among the port registers.
+       Two of them were clocked 68 ps after the mean at SS (r17).
+     - serious
+     - The scan ports' registers are held to the port bound like the
+       others, and the test controls, which the functional mode holds at 0,
+       are left out. The registers furthest from the mean are moved first.
+     - sign-off's clocks check of the top

@@ -222,7 +222,7 @@ flow again now that its router shorts are gone (record
 whose top is sparser than r13's (``runs/r14_calibration_hold_and_size.rst``),
 and once more on run r18, since on r17 the r14 figures read M3 3.1% high
 with a fit error of 1.0%, too close to the 5% bound to pass
-(``runs/r19_release.rst``).
+(``runs/r20_release.rst``).
 Resistance agrees with the base within 0.1% on every layer. The lane's
 capacitance is 15 to 28% above the base on every layer, and the top's, on
 its sparser wiring, is below the lane's on every layer.
