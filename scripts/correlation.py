@@ -71,6 +71,8 @@ COMPARED = (
 RC_BODIES = [
     ("within", r"^" + COMPARED + r", (?P<nets>\d+) nets \(limit [0-9.]+% with twice the fit error\)$"),
     ("outside", r"^" + COMPARED + r", (?P<nets>\d+) nets \(limit [0-9.]+%\)(?:, listed as (?P<key>\S+))?$"),
+    ("undecided", r"^undecided, within the limit only without twice the fit error, " + COMPARED
+     + r", (?P<nets>\d+) nets \(limit [0-9.]+% with twice the fit error\)(?:, listed as (?P<key>\S+))?$"),
     ("too few nets", r"^too few nets to judge, " + COMPARED
      + r", (?P<nets>\d+) nets \(limit [0-9.]+% with twice the fit error\)$"),
     ("too few nets", r"^too few nets to judge, (?P<nets>\d+) with [0-9.]+ um or more \(at least \d+\), " + COMPARED + r"$"),
@@ -108,6 +110,8 @@ def read_rc(path, level, layers):
                 raise Failure(f"{where} gives {quantity} in {found.group('unit')}: {line}")
             if kind == "too few nets":
                 verdict = "too few nets"
+            elif kind == "undecided":
+                verdict = "undecided, open" if result == "OPEN" else "undecided"
             else:
                 verdict = result.lower()
             figures[(layer, quantity)] = {
