@@ -127,7 +127,7 @@ place: pdn
 
 # The top's later stages time the lanes by their views too.
 LANE_VIEWS_valu_lane =
-LANE_VIEWS_valu_top = $(LANE_LEF) $(wildcard build/valu_lane/valu_lane_*.lib)
+LANE_VIEWS_valu_top = $(LANE_LEF) $(wildcard build/valu_lane/valu_lane_*.lib build/valu_lane/valu_lane_*.latency)
 
 cts: place
 	$(call layout_stage,cts,5_cts,$(BUILD)/4_place.odb,$(LANE_VIEWS_$(LEVEL)))
@@ -166,7 +166,7 @@ abstract-lane:
 
 abstract: finish
 	$(call staged,abstract $(LEVEL),$(BUILD)/.abstract.sha,$(call stage_scripts,abstract) $(LEVEL_TECH_FILES) $(BUILD)/1_synth.sdc $(BUILD)/6_final.odb,$(PNR_VERSION) $(THREADS),\
-	  $(BUILD)/$(LEVEL).lef $(ABSTRACT_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib),$(LOGS)/abstract.log,\
+	  $(BUILD)/$(LEVEL).lef $(ABSTRACT_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib) $(ABSTRACT_CORNERS:%=$(BUILD)/$(LEVEL)_%.latency),$(LOGS)/abstract.log,\
 	  for corner in $(ABSTRACT_CORNERS); do CORNER=$$corner $(PNR_RUN) flow/abstract.tcl || exit 1; done)
 
 # Each SDC of the level read with its synthesized netlist; logs/check_sdc.MODE.log

@@ -37,3 +37,14 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor $settings(abstract,bloat_factor) $build/$level.lef
 }
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+
+# The registers' mean clock latency in ps, with the clock driven as the
+# lane's constraints drive it, which the top's tree allows for behind each
+# lane's clock pin (flow/cts.tcl). Without the driver the pin's edge is
+# ideal, and the figure came 13 ps under the latency in place (r24).
+unset valu_views
+read_sdc $build/1_synth.sdc
+set_propagated_clock [all_clocks]
+set channel [open $build/${level}_$corner.latency w]
+puts $channel [format %.1f [mean_clock_arrival core_clk]]
+close $channel

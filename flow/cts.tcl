@@ -292,6 +292,118 @@ proc cts_port_registers {} {
   return [dict values $registers]
 }
 
+# The lanes' registers sit the lane's own latency behind its clock pin. The
+# tree builder balances the pin by the view's clock tree paths, which span
+# the lane's first to last register, and so leaves the lanes' registers up to
+# 30 ps after the top's (r23). Flat, where the port budgets count from the
+# mean over both, that cost the top's outputs 41 ps of hold at FF. The
+# buffer that drives a lane's clock pin alone is hung on the tree net nearby
+# that brings the lane's registers nearest the top's mean.
+# A lane's pin against the top's mean less the lane's latency, as
+# {error arrival mean}; an error of 1e30 where the top's mean moved by more
+# than the bound, since a long wire on a high tree net slows every register
+# under it (29 ps from one lane on the root net)
+proc lane_error {root pin latency mean_before} {
+  global settings
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival $root slow]
+  set now [cts_arrival slow $root $pin]
+  if {$now eq "" || abs($mean - $mean_before) > $settings(cts,lane_skew)} {
+    return [list 1e30 $now $mean]
+  }
+  return [list [expr {abs($now - ($mean - $latency))}] $now $mean]
+}
+
+if {[info exists settings(cts,lane_skew)]} {
+  set latency_file [file join $lane_dir valu_lane_slow.latency]
+  set channel [open $latency_file]
+  set lane_latency [string trim [read $channel]]
+  close $channel
+  estimate_parasitics -placement
+  set lane_moves {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tech(macro)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      lassign [cts_root $net] root plain
+      if {$root ni [lmap clock [all_clocks] {get_name $clock}]} {
+        continue
+      }
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins $pin_name]
+      set mean_before [mean_clock_arrival $root slow]
+      set target [expr {$mean_before - $lane_latency}]
+      set arrival [cts_arrival slow $root $pin]
+      set driver [cts_driver $net]
+      if {$arrival eq "" || $driver eq "NULL" || [llength [$net getITerms]] != 2 || !$plain} {
+        lappend lane_moves [format "%s: not a lone plain leaf, left" $pin_name]
+        continue
+      }
+      if {abs($arrival - $target) <= $settings(cts,lane_skew)} {
+        lappend lane_moves [format "%s: %+.1f ps from the target %.1f, left" $pin_name [expr {$arrival - $target}] $target]
+        continue
+      }
+
+      # tree nets within reach of the lane's clock buffer, by the arrival they promise
+      set buffer [$driver getInst]
+      set input [$buffer findITerm A]
+      set from [$input getNet]
+      set buffer_input [cts_arrival slow $root [get_pins [$buffer getName]/A]]
+      lassign [$buffer getLocation] x y
+      set ranked {}
+      foreach candidate [dict get $tree_nets $root] {
+        lassign $candidate cx cy candidate_net name
+        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+        if {$distance > $settings(cts,lane_reach) || $candidate_net eq $net} {
+          continue
+        }
+        set driven [cts_arrival slow $root [get_pins $name/Y]]
+        if {$driven ne ""} {
+          lappend ranked [list [expr {abs($driven + $arrival - $buffer_input - $target)}] $candidate_net]
+        }
+      }
+      set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$settings(cts,macro_tries) - 1}]]
+      set best $from
+      lassign [lane_error $root $pin $lane_latency $mean_before] best_error best_arrival best_mean
+      foreach entry $ranked {
+        set candidate_net [lindex $entry 1]
+        $input disconnect
+        $input connect $candidate_net
+        lassign [lane_error $root $pin $lane_latency $mean_before] error now mean
+        if {$error < $best_error} {
+          lassign [list $candidate_net $error $now $mean] best best_error best_arrival best_mean
+        }
+      }
+      $input disconnect
+      $input connect $best
+
+      # the buffer's size for the last few ps
+      set best_cell [[$buffer getMaster] getName]
+      foreach cell $settings(cts,lane_buffers) {
+        replace_cell [get_cells [$buffer getName]] [get_lib_cells */$cell]
+        lassign [lane_error $root $pin $lane_latency $mean_before] error now mean
+        if {$error < $best_error} {
+          lassign [list $cell $error $now $mean] best_cell best_error best_arrival best_mean
+        }
+      }
+      replace_cell [get_cells [$buffer getName]] [get_lib_cells */$best_cell]
+      estimate_parasitics -placement
+      lappend lane_moves [format "%s: %+.1f ps from the target %.1f, now %+.1f from %.1f on %s by %s" \
+        $pin_name [expr {$arrival - $target}] $target [expr {$best_arrival - ($best_mean - $lane_latency)}] \
+        [expr {$best_mean - $lane_latency}] [$best getName] $best_cell]
+    }
+  }
+  puts "cts: lanes' registers [format %.1f $lane_latency] ps behind their clock pins"
+  foreach line $lane_moves {
+    puts "cts:   $line"
+  }
+}
+
 if {[info exists settings(cts,port_skew)]} {
   estimate_parasitics -placement
   set port_moves {}
@@ -503,6 +615,13 @@ puts $report "Clock tree timing of $level, estimated parasitics"
 puts $report ""
 puts $report [views_area]
 puts $report ""
+if {[info exists lane_moves]} {
+  puts $report "Lane clock pins against the flops' mean less [format %.1f $lane_latency] ps:"
+  foreach line $lane_moves {
+    puts $report "  $line"
+  }
+  puts $report ""
+}
 if {[info exists port_summary]} {
   puts $report "$port_summary:"
   foreach line $port_moves {

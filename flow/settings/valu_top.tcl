@@ -67,6 +67,12 @@ set settings(cts,hold_margin) 8
 set settings(cts,port_skew) 20
 set settings(cts,port_delay_cells) {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 set settings(cts,port_reach) 40
+# Lanes' registers: at most this far from the top's mean arrival, and how far
+# a lane's clock buffer may reach for another tree net, in um. Left to the
+# tree builder they came 8 ps (r21) and 30 ps (r23) after the top's at SS.
+set settings(cts,lane_skew) 5
+set settings(cts,lane_reach) 200
+set settings(cts,lane_buffers) {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # Late port registers that one tree net may take: with no bound, 44 went
 # onto one BUFx12 leaf, whose 83 pins then saw 61.5 ps of clock slew at TT
 # against 60 ps (r16)
