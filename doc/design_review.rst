@@ -7,7 +7,7 @@ followed with five more cases (rows 12 to 16). The fixes for rows 13 and 14
 moved every lane resource under the sequencer's control, which changed the
 architecture, so the specification was worked through again for cases of the
 same kind (rows 17 to 27). The closure of both levels added the findings of
-rows 28 to 40, from layouts, sign-off runs and the benches' mutants. The
+rows 28 to 41, from layouts, sign-off runs and the benches' mutants. The
 table keeps every finding, the fix that is
 now in the plan and the specification (``doc/plan.rst``,
 ``doc/interface.rst``), and the bench run or flow run that covers it. Bench
@@ -349,3 +349,14 @@ runs are named by their plusargs (``tb/README.rst``).
        others, and the test controls, which the functional mode holds at 0,
        are left out. The registers furthest from the mean are moved first.
      - sign-off's clocks check of the top
+   * - 41
+     - The tree builder balances a lane's clock pin by the view's clock
+       tree paths to its first and last register, not by the registers'
+       mean latency, and left the lanes' registers 30 ps after the top's at
+       SS (r23). Flat, the port budgets count from the mean over both, and
+       ``cmp_thread[0]`` missed hold by 6.1 ps at FF.
+     - serious
+     - The clock tree stage hangs each lane's clock buffer on the tree net,
+       and gives it the size, that brings the lane's registers to the top's
+       mean, from the latency that the lane's abstract stage writes.
+     - ``make check-flat-timing`` (r26, r28)

@@ -220,9 +220,11 @@ The lane's calibration comes from run r13, in which the top extracts in the
 flow again now that its router shorts are gone (record
 ``runs/r13_pin_band_and_grid.rst``). The top's was fitted again on run r14,
 whose top is sparser than r13's (``runs/r14_calibration_hold_and_size.rst``),
-and once more on run r18, since on r17 the r14 figures read M3 3.1% high
-with a fit error of 1.0%, too close to the 5% bound to pass
-(``runs/r20_release.rst``).
+again on run r18, since on r17 the r14 figures read M3 3.1% high with a fit
+error of 1.0%, too close to the 5% bound to pass (``runs/r20_release.rst``),
+then on r21, and last on r25, whose balanced lane clocks changed the top's
+M7 (``runs/r28_release.rst``). The release run routes the top with the
+figures of r25.
 Resistance agrees with the base within 0.1% on every layer. The lane's
 capacitance is 15 to 28% above the base on every layer, and the top's, on
 its sparser wiring, is below the lane's on every layer.
@@ -238,37 +240,40 @@ its sparser wiring, is below the lane's on every layer.
    * - M2
      - 0.0297076
      - 0.228863
-     - 0.0297137
-     - 0.209311
+     - 0.0297144
+     - 0.209082
    * - M3
      - 0.031286
      - 0.197513
-     - 0.0312811
-     - 0.138051
+     - 0.0312829
+     - 0.14187
    * - M4
      - 0.018036
      - 0.219635
-     - 0.018033
-     - 0.178084
+     - 0.0180347
+     - 0.178475
    * - M5
      - 0.0189929
      - 0.215167
-     - 0.0189899
-     - 0.161154
+     - 0.0189912
+     - 0.160594
    * - M6
      - 0.0118795
      - 0.201927
-     - 0.0118809
-     - 0.17982
+     - 0.0118815
+     - 0.180054
    * - M7
      - (base)
      - (base)
-     - 0.0125102
-     - 0.154855
+     - 0.0125106
+     - 0.154399
 
 The lane's figures were fitted on 81,465 routed nets and the top's on
-47,068. The fit error of each capacitance is between 0.4% and 1.2%, the
-largest on the top's M7, which only 2,473 nets carry.
+47,156. The fit error of each capacitance is between 0.4% and 1.6%, the
+largest on the top's M7, which only 2,420 nets carry. M7's extracted
+capacitance also moves by about 3% from one layout of the top to the next,
+so the top's M7 is undecided on the release run (2.7% under extraction,
+with a fit error of 1.26%).
 
 A calibration passes on the database it was fitted on by construction, so
 that pass proves little. The real test is ``make check-rc`` on the next run

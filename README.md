@@ -14,47 +14,58 @@ partition `valu_lane`, hardened once and placed four times, and the top
 
 ![valu_top after routing](runs/valu_top_final.png)
 
-**Status: not signed off.** The lane `valu_lane` is signed off: its whole
-sign-off run ends in `SIGNOFF PASS` (run r12, `runs/signoff_valu_lane.txt`).
-The top `valu_top` is not: its last whole sign-off run ends in
-`SIGNOFF FAIL` on ir and drc, with routing, lvs, slack and electrical open
-(run r12f, `runs/signoff_valu_top.txt`). The ir and drc misses were added to
-`signoff/pending` after that run had begun, so every miss is now listed, but
-no whole run has been made with the list as it stands. The open items are listed below and in
-`signoff/pending`.
+**Status: release 1.0** (`doc/release.rst`). In the release run r28,
+built from a fresh clone at commit 063c483 by one `make signoff`, both
+levels end their whole sign-off runs, in both modes and at the release bars,
+in `SIGNOFF PASS`. The flat timing of the whole unit passes in both modes at
+the slow and fast corners. Two targets of the specification stay open, and
+`make signoff` reports them as open: the stage margins of placement, the
+clock tree and global route in the lane and of synthesis, the floorplan and
+placement at the top, and the top's M7 wire capacitance before
+extraction, which lies within 5% but is undecided against the fit error
+(see Open items).
 
 The RTL is frozen as of commit 3180ec2 (`doc/plan.rst`, "RTL freeze"). From
 there an RTL change needs a reason from a report, a review finding or a
-failing test; the one change since, in the lane's assertions, is listed
+failing test. The one change since, in the lane's assertions, is listed
 there with its reason.
+
+The hand-off views of both levels are written by `make handoff`
+(`doc/handoff.rst`), the notes for the team that instances the unit are in
+`doc/integration.rst`, the technology set-up and each level's wire figures
+in `doc/setup.rst`, and the correlation record of the release run in
+`doc/correlation.rst`. `doc/release.rst` holds the release notes.
 
 ## Targets
 
-Figures come from the run named beside them (`runs/README.rst`); the
-sign-off figures are those of the whole runs of r12 (lane) and r12f (top).
-The layout, constraints and flow are those of commit c0bc81d; later commits change only documents, the pending list and the own checks' reporting.
+Figures come from the release run r28 (`runs/r28_release.rst`): the whole
+sign-off run of each level and the project's own checks on that build, from
+a fresh clone at commit 063c483. Its top is the layout of r26, whose record
+run wrote `runs/signoff.csv`, and its lane that of r16.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C | lane: setup slack +9.2 ps (SS), hold +6.4 ps (FF); top: setup misses by 2.2 ps at SS on 2 of 16,533 endpoints (open), hold +7.7 ps (FF) | r12 and r12f sign-off |
-| memory clock | 1.0 GHz | top: in the setup and hold slack above, no miss | r12f sign-off |
-| port registers | within 5% of the period (37 ps) of the mean clock arrival | lane 13.7 ps; top 18.3 ps | r12 and r12f sign-off |
-| int8 MACs per array and cycle | at least 16 | 16 (128 a cycle on 8 arrays over a steady window) | bench `test=workload`, r12f sign-off |
-| int8 multiply, issue to write-back | at most 8 cycles | 7 (at most 13 from acceptance to completion, asserted) | bench `test=latency` |
-| FP32, issue to write-back | at most 12 cycles | 11 (at most 20 from acceptance to completion, asserted) | bench `test=latency` |
-| size | about 315,000 instances, 80 macros | 370,807 instances after the ECO stage (taps in, fill out): 80,466 in each lane (76,994 standard cells) and 48,947 at the top (46,993 standard cells, the 4 lanes among them); 80 register files | r12, r12f |
-| cells per level | under about 110,000 | synthesis: lane 61,745, top 27,704 (`LANE_ARRAYS` = 2) | r12 and r12f sign-off |
-| partition utilization at start | 66% | 65.7% | r12 `check-floorplan` |
-| lane and die outline | derived in `doc/plan.rst` | lane 127.872 x 150.120 um, die 260.064 x 396.360 um (103,078 um2) | r12 |
-| channel between lanes | at most 8 um | 4.32 um | r12f `check-floorplan` |
-| SLVT share per level | at most 28% | lane 25.5%, top 17.3% | r12 and r12f `check-slvt` |
-| static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.91%; top 2.35% of VDD and 2.11% of VSS with the lanes' power counted in (open); summed 3.25% of VDD and 3.00% of VSS (open) | r12, r12f sign-off; `check-ir-sum` |
-| coverage | 90% of lines and branches | lane 98.2% and 97.3%, top 98.9% and 98.2% | r12 and r12f sign-off |
-| pre-extraction R and C | within 5% of extraction, M2 to each level's top layer | lane R within 0.1%, C 9 to 28% low (open); the top does not extract in the flow (open) | r12 `check-rc` |
-| routing | no router violation | lane 0; top 33 at the lanes' pin edges (open) | r12, r12f |
-| equivalence | last netlist equal to the RTL | both levels EQUIVALENT (ECO netlists, own check and sign-off's `equiv`) | r12, r12f |
-| scan | chains stitched, shift simulation of the routed netlist | 8 lane and 18 top chains shift | r12f `check-scan` |
-| power | (no limit) | lane 171.8 mW; top 820.2 mW with its four lanes (sign-off's power check and workload) | r12 and r12f sign-off |
+| target | specification | measured (r28) |
+|---|---|---|
+| core clock | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C | lane: setup +34.0 ps (SS), hold +4.2 ps (FF); top: setup +38.9 ps (SS), hold +4.9 ps (FF) |
+| memory clock | 1.0 GHz | top: in the slack above, no miss |
+| port registers | within 5% of the period (37 ps) of the mean clock arrival | lane 22.4 ps; top 32.4 ps |
+| int8 MACs per array and cycle | at least 16 | 16 (128 a cycle on 8 arrays over a steady window), bench `test=workload` in sign-off |
+| int8 multiply, issue to write-back | at most 8 cycles | 7 (at most 13 from acceptance to completion, asserted), bench `test=latency` |
+| FP32, issue to write-back | at most 12 cycles | 11 (at most 20 from acceptance to completion, asserted), bench `test=latency` |
+| size | about 315,000 instances, 80 macros | 339,794 placed, 360,851 after the ECO stage (taps in, fill out): 79,030 in each lane and 44,735 at the top (the 4 lanes among them); 80 register files (`make count-cells`) |
+| cells per level | under about 110,000 | synthesis: lane 59,894, top 27,639 (`LANE_ARRAYS` = 2) |
+| partition utilization at start | 66% | 65.8% (`check-floorplan`) |
+| lane and die outline | at most 19,200 and 103,100 um2 | lane 127.872 x 150.120 um (19,196 um2), die 260.064 x 396.360 um (103,079 um2) |
+| channel between lanes | at most 8 um | 4.32 um (`check-floorplan`) |
+| SLVT share per level | at most 28% | lane 22.7%, top 12.2% (`check-slvt`) |
+| static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.91% of VDD and 0.89% of VSS; top 0.99% of VDD and 1.21% of VSS with the lanes' power; summed 1.90% and 2.11% (`check-ir-sum`) |
+| coverage | 90% of lines and branches | lane 98.2% and 97.3%, top 98.9% and 98.2% |
+| pre-extraction R and C | within 5% of extraction, M2 to each level's top layer | lane within 3.0% on every layer; top R within 0.1% and C of M2 to M6 within 2.4%; M7 C 2.7% under extraction with a fit error of 1.26%, undecided (open) (`check-rc`) |
+| stage margins | each stage within its margin on the 1,000 worst setup endpoints | open: lane placement 39.8 ps against 37 ps (4 endpoints), clock tree 43.8 against 30 (12), global route 21.4 against 20 (1); top synthesis 123.4 against 75 (185), floorplan 97.5 against 75 (15), placement 58.9 against 37 (24); the top's clock tree (25.3 ps) and global route (4.9 ps) and the lane's synthesis and floorplan are within (`check-margins`, open) |
+| routing | no router violation | 0 at both levels |
+| equivalence | last netlist equal to the RTL | both levels (own check and sign-off's `equiv`) |
+| scan | chains stitched, shift simulation of the routed netlist | 8 lane and 18 top chains shift (`check-scan`) |
+| flat timing | the unit timed flat with both levels' parasitics | both modes pass at SS and FF: setup +32.7 ps (SS), hold +4.9 ps (FF), with each lane's registers balanced to the top's mean arrival (`check-flat-timing`) |
+| power | (no limit) | lane 172.2 mW; top 821.5 mW with its four lanes |
 
 ## Building and testing
 
@@ -82,7 +93,7 @@ the RTL and the sign-off command's early check on the placed DEF. A miss that
 | `make handoff` | each finished level's files for integration in `build/handoff`, with a manifest (`doc/handoff.rst`) |
 | `make check-abstract`, `make check-lib-model` | the lane's abstract against its routed DEF and pin band, and its timing views against the handed-off lane |
 | `make count-cells LEVEL=... STAGE=8_eco` | instances of one stage by class (`doc/checks.rst`) |
-| `make signoff` | both levels from scratch to GDS, a whole sign-off run of each, and every own check |
+| `make signoff RUN=...` | the release run: both levels from scratch to GDS, a whole sign-off run of each at the release bars, every own check, the hand-off views and `doc/correlation.rst` |
 | `make ci` | the landing check |
 
 A stage runs again only when the content of its inputs changes, and the flow
@@ -99,32 +110,22 @@ runs are listed in `tools/README.rst`.
 ## Open items
 
 Every miss of sign-off and of the project's own checks stands in
-`signoff/pending` with its figure. In short:
+`signoff/pending` with its figure, cause and the attempts made:
 
-- Top routing: the router leaves 33 violations (run r12f), all where the
-  top's wires meet the lanes' pins on their spine edges: shorts between the
-  pads of pins 0.096 um apart, and pads over the lanes' abstract
-  obstructions. They fail sign-off's routing, lvs (shorts) and drc (an M6
-  bend) checks, and they stop the flow's own extraction of the top, so the
-  flow times the top's routed database on global-route estimates and its
-  layer R and C check cannot run there. The count moves from run to run
-  (14 to 33) with the same causes; five layout changes did not remove them
-  (runs r09 to r12).
-- Top timing: setup misses by 2.2 ps at SS on two dispatch inputs into
-  `u_dispatch.d_illegal`, and a hold buffer drives two pins with 183 ps of
-  slew against 150 ps (r12f). Both came from layout that the flow could not
-  judge on extracted wires.
-- Top supply: with the lanes' power counted in, the top's static drop is
-  2.35% of VDD and 2.11% of VSS at the lanes, against its 2.0% share
-  (r12f). Denser straps over the buffer macros and a narrower grid halo
-  there took the drop at the buffers from 3.7% to under 2%.
-- Estimates: wire capacitance before extraction is 9 to 28% below the lane's
-  extraction (limit 5%, run r12), so the lane's placement, clock-tree and
-  global-route stages overstate slack beyond their margins; the top's stages
-  before the clock tree do too, mostly on port paths. Each level now has
-  wire figures of its own, fitted to its routed database of run r13, which
-  still have to pass on a layout routed with them (`doc/setup.rst`).
-- Flat timing of the whole unit repeats the setup miss of the top, by 3.1 ps.
+- **Stage margins** (`check_margins_*`). The early stages' slack exceeds
+  the extracted slack by more than their margins at a few lane endpoints
+  (the result registers of one array cell, and one register-file write
+  pin) and, at the top, at the dispatch registers behind `op_data`, where
+  synthesis sees no wires, input buffers, scan flops or clock tree. The
+  margins were kept as derived in `doc/checks.rst`.
+- **The top's M7 capacitance before extraction** (`check_rc_valu_top_capacitance`).
+  It reads 2.7% under extraction, with a fit error of 1.26%, so the 5%
+  bound is undecided. M7's extracted capacitance moves by about 3% from one
+  layout of the top to the next (`runs/r28_release.rst`).
+The top's mutant survivor 24 (a register-file read enable stuck at 1) is a
+known weakness of sign-off's bench, which cannot take the read assertion
+that catches it in the project's own bench runs (`tb/README.rst`). The
+known limitations of the release are in `doc/release.rst`.
 
 ## Documents
 
@@ -137,6 +138,8 @@ Every miss of sign-off and of the project's own checks stands in
 | `doc/checks.rst` | the project's own checks and their bad inputs |
 | `doc/integration.rst` | notes for instancing the unit: port budgets and clock latency, clocks, resets and restart, scan chains, supplies, lane placement, open items |
 | `doc/handoff.rst` | the files handed to integration and how they are made |
+| `doc/correlation.rst` | the release run's per-layer R and C and stage margins (generated) |
+| `doc/release.rst` | release notes for 1.0 |
 | `tb/README.rst` | the benches and their runs |
 | `runs/` | the table of runs, a record of each run that decided something, the layout pictures and sign-off excerpts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
