@@ -1,7 +1,7 @@
 Grosbeak-VALU integration
 =========================
 
-``valu_top`` is a hard block of 260.064 x 396.360 um (r12f) that the DSP
+``valu_top`` is a hard block of 260.064 x 396.360 um (r28) that the DSP
 places as one macro. It holds four copies of the lane partition
 ``valu_lane`` two by two about a horizontal spine, the dispatch stage,
 sequencer and completion queue at the spine's west end, the reduction tree in
@@ -10,16 +10,24 @@ macros) at its east end. The dispatch-side ports enter on the west edge and
 the L2 ports on the east edge. The unit runs on two asynchronous clocks, each
 with its own reset. Its behaviour at the ports is described in *Grosbeak-VALU
 interface* (``doc/interface.rst``), and this note gives what the DSP needs to
-place, time, supply and test it.
+place, time, supply and test it. The files that the DSP receives are written
+by ``make handoff`` (*Hand-off*, ``doc/handoff.rst``).
 
 Periods, budgets and limits come from the constraints and from *Grosbeak-VALU
 plan* (``doc/plan.rst``) and are marked as planned. Measured figures come
-from the last whole sign-off runs, r12 for the lane and r12f for the top
-(``runs/README.rst``), and name their run. The lane is signed off. The top
-is not, because its r12f run ends in ``SIGNOFF FAIL`` on ir and drc with
-routing, lvs, slack and electrical open (see `Open items`_). This note was
-written from the repository, the build of those runs and their sign-off
-reports. No tool was run for it.
+from the release run r28 and name their run. It rebuilt both levels from a
+fresh clone at commit 063c483. The lane came out with the layout it has had
+since r16. The top was built again from synthesis with its wire calibration
+refitted on r25 and with the lanes' clock pins balanced against its own
+registers (see `Lane clocks`_), and it has the layout of r26. The whole
+sign-off runs of both levels, in both modes and at the release bars, ended
+in ``SIGNOFF PASS``, and the top meets setup by 38.9 ps at SS and hold by
+4.9 ps at FF (r28). The project's own checks that follow sign-off passed,
+apart from the items that ``signoff/pending`` lists as open, and the flat
+timing of the unit passed in both modes. ``make signoff`` exited with
+status 0. The run is recorded in ``runs/r28_release.rst``, and r15 to
+r20 in ``runs/r20_release.rst``. The stage margins and the top's M7
+capacitance remain open (see `Open items`_).
 
 Ports and budgets
 -----------------
@@ -138,24 +146,23 @@ earlier, it has 380 ps.
    :header-rows: 1
 
    * - clock
-     - mean arrival at the registers, SS / TT / FF (ps, r12f)
-     - port registers (r12f)
-     - farthest port register from the mean at SS (ps, r12f)
+     - mean arrival at the registers, SS / TT / FF (ps, r28)
+     - port registers (r28)
+     - farthest port register from the mean at SS (ps, r28)
      - limit (ps, planned)
    * - ``core_clk``
-     - 391.5 / 288.7 / 229.9
+     - 383.1 / 285.0 / 229.6
      - 681
-     - 18.3
+     - 32.4
      - 37.0 (5% of the period)
    * - ``mem_clk``
-     - 269.4 / 200.2 / 161.4
+     - 256.6 / 193.2 / 158.3
      - 1,043
-     - 10.0
+     - 6.0
      - 50.0
 
-These figures are from the clocks check of r12f's second whole sign-off
-run. The run's report holds them, but the printed excerpt in
-``runs/signoff_valu_top.txt`` does not show them.
+The farthest ``core_clk`` port register in r28 is ``ld_line[324]``. It sits
+behind a clock gate, and the tree stage moves no register there.
 
 Pins
 ~~~~
@@ -163,7 +170,7 @@ Pins
 The dispatch-side ports, both clocks, both resets and the test ports lie on
 the west edge, and the L2 ports (``ld_*``, ``st_*``) on the east edge. Both
 groups sit within the spine's span, from y = 150.12 to 246.24 um, on M4 and
-M6 (r12f). The pin placer orders them in each build, so their positions must
+M6 (r28). The pin placer orders them in each build, so their positions must
 be taken from the final layout of the build that is delivered.
 
 Clocks
@@ -192,9 +199,44 @@ Clocks
 
 The two clocks are asynchronous. The unit relies on no ratio or phase
 between them, but only the two periods above have been timed. The corners
-are SS at 0.63 V and 100 C, TT and FF, with 5% of on-chip variation on
-cells and wires. The clock transition at the registers is at most 29.5 ps at
-TT (r12f).
+are SS at 0.63 V and 100 C, TT and FF, with 5% of on-chip variation on cells
+and wires. The clock transition at the registers is at most 43.1 ps at TT
+(r28). The east buffer macros' clock buffers hang at the far end of long
+clock wires, so the ECO stage moves the clock pins of any net whose
+transition on the extracted wires passes 130 ps behind a new ``BUFx12``
+halfway between the driver and those pins. Run r20 needed two of these
+buffers, on ``clknet_leaf_5_core_clk`` and ``clknet_leaf_0_mem_clk``. In r28
+no clock net passed 130 ps, and the ECO stage added none. The worst
+transition at a macro clock buffer is 129.5 ps at SS (r28), under the 150 ps
+limit.
+
+Lane clocks
+~~~~~~~~~~~
+
+On average the lane's registers see the clock 245.9 ps after its
+``core_clk`` pin at SS (r28), with the pin driven as the lane's constraints
+drive it. The lane's abstract stage writes this latency for each corner.
+The top's clock tree stage places each lane's clock pin that much ahead of
+the mean arrival at the top's own registers, so that the lanes' registers
+and the top's see the edge together. A pin more than 5 ps from its target
+has its clock buffer hung on another tree net within 200 um and sized
+between ``BUFx8`` and ``BUFx24``. A net that would move the top's mean by
+more than 5 ps is not taken, because a long wire high in the tree delays
+every register below it.
+
+The balance matters when the unit is timed flat, since the port budgets
+then count from the mean over all registers, and most of them are in the
+lanes. Before this step the tree builder left the lanes' registers about
+30 ps after the top's at SS, and the flat timing of r23 missed hold by
+6.1 ps at the output ``cmp_thread[0]`` at FF. The tree stage placed the
+lane pins of r28 as below, on estimated wires:
+
+.. code-block:: text
+
+   u_lane_0/core_clk: +4.4 ps from the target 155.0, left
+   u_lane_1/core_clk: +10.4 ps from the target 155.0, now +2.0 from 156.6 on clknet_2_1__f_core_clk by BUFx16f_ASAP7_75t_L
+   u_lane_2/core_clk: +2.7 ps from the target 156.6, left
+   u_lane_3/core_clk: +10.4 ps from the target 156.6, now +4.9 from 157.0 on clknet_2_1__f_core_clk by BUFx16f_ASAP7_75t_L
 
 Crossings
 ~~~~~~~~~
@@ -256,7 +298,7 @@ line data itself crosses inside the buffer macros, which write on one clock
 and read on the other. Their timing view has no arc from ``wclk`` to
 ``rdata_out``, so no timed path crosses them, and a line is read only after
 its pointer has passed three flops of the reading clock. Sign-off's crossing
-check passed on the top (7 of 7 items, r12f). It checks structure only, and
+check passed on the top (7 of 7 items, r28). It checks structure only, and
 the Gray coding is checked by the bench (*Testbenches*, "Top bench").
 
 Resets
@@ -342,7 +384,7 @@ Test mode and scan chains
 -------------------------
 
 The unit has full scan with the kit's SDFH flops, 43,109 of them on 18
-chains (r12f). Only the eight flops of the four reset synchronizers are left
+chains (r28). Only the eight flops of the four reset synchronizers are left
 off, since no scan flop in the kit has an asynchronous reset. The clock gates
 take ``scan_en`` as their test enable, so gated registers shift too.
 
@@ -379,7 +421,7 @@ inverted. No chain ends on the first flop of a synchronizer.
    * - chain
      - clock
      - lane chains
-     - length (flops, r12f)
+     - length (flops, r28)
      - output
    * - 0
      - ``core_clk``
@@ -472,7 +514,7 @@ inverted. No chain ends on the first flop of a synchronizer.
      - 814
      - true
 
-The lengths are those of the stitch report of r12f (``scan_chains.rpt`` of
+The lengths are those of the stitch report of r28 (``scan_chains.rpt`` of
 the build, written by ``flow/scan_stitch.tcl``) and include the lane chains
 below, which are the same in all four lanes.
 
@@ -488,7 +530,7 @@ below, which are the same in all four lanes.
      - 5
      - 6
      - 7
-   * - length (flops, r12)
+   * - length (flops, r28)
      - 1,125
      - 1,125
      - 1,126
@@ -499,17 +541,17 @@ below, which are the same in all four lanes.
      - 1,126
 
 The scan shift check simulated the routed netlists, and all chains returned
-their patterns (18 top chains in r12f, 8 lane chains in r12). The check and its
+their patterns (18 top chains and 8 lane chains, r28). The check and its
 conditions are described in *Project checks*, "Scan shift". Sign-off timed
-shift mode at 10 ns with 4.64 ns of setup slack at SS and 7.7 ps of hold
-slack at FF (r12f).
+shift mode at 10 ns with 4.63 ns of setup slack at SS and 4.9 ps of hold
+slack at FF (r28).
 
 ``scan_en`` and ``scan_mode`` must be 0 in functional use, and ``scan_in``
 may then be tied to 0. They are meant to change only between shift and
 capture. Sign-off holds both constant in each mode and does not time them.
 The flow bounds the path from each pin to its registers to one core period
-(740.7 ps), without a hold check, and ``scan_en`` reaches its 7,108 loads
-through a buffer tree of four levels built after placement (r12f).
+(740.7 ps), without a hold check, and ``scan_en`` reaches its loads through
+a buffer tree built after placement.
 
 Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is timed in neither
 mode, because the functional mode holds ``scan_mode`` at 0 and shift mode
@@ -526,24 +568,19 @@ Supplies
      - layer
      - pin shapes
    * - ``valu_top``
-     - ``VDD``
+     - ``VDD``, ``VSS``
      - M9
-     - 24 straps, 1.6 um wide, over the die's whole height, at a pitch of
-       10.8 um from x = 6.6 um (r12f)
-   * - ``valu_top``
-     - ``VSS``
-     - M9
-     - 24 straps as for ``VDD``, from x = 4.0 um (r12f)
+     - 24 straps each over the die's whole height, at a pitch of 10.8 um
+       (r28)
    * - ``valu_lane``
      - ``VDD``, ``VSS``
      - M6
-     - 90 shapes each (r12), met by the top's M7 straps at a pitch of
-       10.8 um
+     - 90 shapes each (r28), met by the top's M7 straps at a pitch of
+       5.4 um
 
-The ends of the top's M8 straps also come out as pin shapes on the west and
-east edges, but sign-off feeds the unit from the M9 straps alone. The supply
-is 0.7 V at TT. The plan splits the static drop of 3% per rail into 1.0%
-inside the lane, fed from its M6 pins, and 2.0% at the top, fed from M9
+Sign-off feeds the unit from the M9 straps alone. The supply is 0.7 V at
+TT. The plan splits the static drop of 3% per rail into 1.0% inside the
+lane, fed from its M6 pins, and 2.0% at the top, fed from M9
 (*Grosbeak-VALU plan*, "Power, Vt and layers").
 
 .. list-table::
@@ -555,16 +592,16 @@ inside the lane, fed from its M6 pins, and 2.0% at the top, fed from M9
      - ``VSS``
    * - lane, from its M6 pins
      - 1.0%
-     - 0.905% (r12)
-     - 0.893% (r12)
+     - 0.906% (r28)
+     - 0.894% (r28)
    * - top, from its M9 pins, with the lanes' power
      - 2.0%
-     - 2.347%, 16.4 mV, at ``u_lane_0`` (r12f)
-     - 2.111%, 14.8 mV, at ``u_lane_2`` (r12f)
+     - 0.994%, 6.96 mV, at ``u_lane_0`` (r28)
+     - 1.214%, 8.50 mV, at ``u_lane_2`` (r28)
    * - both
      - 3.0%
-     - 3.25% (r12, r12f)
-     - 3.00% (r12, r12f)
+     - 1.90% (r28)
+     - 2.11% (r28)
 
 The analysis is static, holds each M9 strap at the ideal supply over its
 whole length and takes the power of the workload run (``test=workload`` at
@@ -572,9 +609,9 @@ TT, functional mode). The 3% is the unit's alone, so the DSP's grid must hold
 the M9 straps at the supply, and any drop in it comes on top. The sign-off
 configuration names no feed points. The top's grid step also lists feed
 points on the M9 straps every 48.3 um, sized for a planned 3.0 W/mm2 at 10 mA
-a point (``flow/valu_top/pdn.tcl``). Sign-off does not read them, and the
-unit's measured 820.2 mW on 0.103 mm2 (r12f) is 8.0 W/mm2, so 40 points a
-net at 10 mA would carry about a third of its 1.17 A.
+a point (``flow/valu_top/pdn.tcl``). Sign-off does not read them. The unit's
+measured 821.5 mW on 0.103 mm2 (r28) is 8.0 W/mm2, and it draws about 1.17 A
+on each net, far more than the listed points were sized for.
 
 .. list-table::
    :header-rows: 1
@@ -586,27 +623,30 @@ net at 10 mA would carry about a third of its 1.17 A.
    * - ``fakeregfile_64x64``, lane register file
      - 16 a lane, 64 in all
      - 1.5 mW each
-     - 142.9 mW of the lane's 171.8 mW (r12)
+     - 143.1 mW of the lane's 172.2 mW (r28)
    * - ``fakeregfile_64x64``, line buffer
      - 16
      - 1.0 mW each
-     - 119.2 mW of the top's own 132.9 mW (r12f)
+     - 119.2 mW of the top's own 132.6 mW (r28)
 
-The unit takes 820.2 mW in all, the top's 132.9 mW and 171.8 mW for each
-lane (r12f). Sign-off counts a macro with what its timing view states and the
-planned figure of ``[power] macro_mw`` in ``signoff/*.limits.toml``. The
-kit's register file is a stand-in, so power and drop are estimates.
+The unit takes 821.5 mW in all, the top's own 132.6 mW and 172.2 mW for
+each lane (r28). Sign-off counts a macro with what its timing view states
+and the planned figure of ``[power] macro_mw`` in ``signoff/*.limits.toml``.
+The kit's register file is a stand-in, so power and drop are estimates.
 
 Lane partition
 --------------
 
-``valu_lane`` is 127.872 x 150.120 um (r12). It is hardened once, and the top
-places the same layout four times. All signal pins lie on one edge, the pin
-edge (north in the lane's frame), on M5, 0.024 um wide and 0.384 um deep.
+``valu_lane`` is 127.872 x 150.120 um (r28). It is hardened once, and the
+top places the same layout four times. All signal pins lie on one edge, the
+pin edge (north in the lane's frame), on M5, 0.024 um wide and 1.44 um deep.
 Each slice's quarter of ``ldw_data`` and ``std_data`` sits above its slice,
-and the control pins take every second M5 track (0.096 um) in the middle of
-the edge. The supply pins are on M6. The full port list is in *Grosbeak-VALU
-interface*, "Lane partition interface".
+and the control pins take every third M5 track (0.144 um) in the middle of
+the edge. A band of 1.08 um along the pin edge is kept clear of the lane's
+own wires on M1 to M4 and M6, so the top's router can reach the pins there.
+Since this pin band came in (r13) the top routes onto the lane pins without
+a violation (0 in r28). The supply pins are on M6. The full port list is in
+*Grosbeak-VALU interface*, "Lane partition interface".
 
 .. list-table::
    :header-rows: 1
@@ -663,11 +703,42 @@ nothing outside, because the lane fans it out within the period. Outside
 shift mode the top does not check setup into the lanes' ``scan_in``, which
 no register reads while ``scan_en`` is 0.
 
-In r12 the lane's clock reaches its registers 251.8 ps after its
-``core_clk`` pin on average at SS (186.7 ps at TT, 150.2 ps at FF), its 640
-port registers lie within 13.7 ps of that mean, and it has 9.2 ps of setup
-slack at SS and 6.4 ps of hold slack at FF. The top's clock tree is balanced
-to the lane's clock-pin latency as the lane's timing views give it.
+In the lane's sign-off of r28 its clock reaches its registers 246.2 ps
+after its ``core_clk`` pin on average at SS (182.1 ps at TT, 146.3 ps at
+FF), its 639 port registers lie within 22.4 ps of that mean, and it has
+34.0 ps of setup slack at SS and 4.2 ps of hold slack at FF. The top's clock
+tree places the lane's clock pin by the latency that the abstract stage
+writes (see `Lane clocks`_).
+
+The top is signed off with the lanes as their timing views. The unit is also
+timed flat, with the lanes' own netlists and parasitics in place of the
+views (``make check-flat-timing``, *Project checks*, "Flat timing"), and the
+release run repeats this check. Its worst slack over both clocks in r28, in
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - functional
+     - 32.7
+     - 16.8
+     - 171.1
+     - 4.9
+   * - shift
+     - 4,627.3
+     - 16.8
+     - 4,785.3
+     - 4.9
+
+The worst hold path at FF ends at ``u_dispatch.g_config[1].value[8]`` in
+both modes, as in the top's own sign-off. The flow writes the lane's LEF and
+its Liberty views at SS, TT and FF, one corner per session, and the
+hand-off carries them.
 
 .. list-table::
    :header-rows: 1
@@ -694,21 +765,22 @@ to the lane's clock-pin latency as the lane's timing views give it.
      - south, at y = 246.240
 
 The placement follows ``flow/valu_top/floorplan.tcl`` and the figures are
-those of r12f. MX mirrors the north lanes top to bottom, so all four pin edges
+those of r28. MX mirrors the north lanes top to bottom, so all four pin edges
 face the spine and the slices keep their west to east order. The west and
 east lanes stand 4.32 um apart, which keeps the east lanes on the M5 tracks
 and the sites (0.432 um). The spine is the 96.12 um between the lanes' pin
-edges. The load buffer's eight macros stand in a row at y = 210.240 um and
-the store buffer's at y = 158.160 um, each from x = 161.184 to 252.064 um as
-four back-to-back pairs (R0 and MY) with 8 um channels. Dispatch, sequencer
-and completion sit at the spine's west end beside the core ports, and the
-reduction tree in the middle, between the four lanes' reduction pins.
+edges. The load buffer's eight macros stand in a row on the north side of
+the spine and the store buffer's on the south side, each 8 um off the
+lanes' pin edges as four back-to-back pairs (R0 and MY) with 8 um channels.
+Dispatch, sequencer and completion sit at the spine's west end beside the
+core ports, and the reduction tree in the middle, between the four lanes'
+reduction pins.
 
 Open items
 ----------
 
 Some figures rest on estimates or on checks that see only part of the
-design:
+design. These are known limits of the kit and the method, not misses:
 
 - ``fakeregfile_64x64`` has a typical timing view only. Both levels'
   constraints derate its cell delays by 10% each way (0.90 early, 1.10 late)
@@ -717,56 +789,66 @@ design:
   files and the line buffers.
 - Power and drop rest on the stand-in macro's figures (see `Supplies`_) and
   on activity from a run without cell delays, which leaves out glitches.
-- The top times the lanes through their timing views. The unit timed flat
-  (*Project checks*, "Flat timing") misses setup by 3.1 ps at SS (r12f).
 - One set of extraction rules serves the slow and the fast corner.
 - LVS traces the metal to the cells' pins, since the kit has no LVS deck,
-  and takes the register files and the lanes as their LEF pins. The DRC deck
-  ran on 216 of the top's 1,080 windows (r12f).
+  and takes the register files and the lanes as their LEF pins.
 - Equivalence was proven with ``scan_en``, ``scan_mode`` and the lanes' scan
   inputs at 0, and capture in test mode is not timed.
-- The flow has written a LEF and timing views of the lane only. None have
-  been written for ``valu_top``.
 
-The open items below are those of ``signoff/pending`` at the time of
-writing. That file stays current, and the figures in this note will be
-updated after the final runs.
+The table holds the rows of ``signoff/pending``. The stage margins compare
+the timing that each stage of the flow works with against sign-off's
+extraction, so they bear on the flow and not on the delivered layout. The
+lane's figures in r28 repeat r16's. The top's clock tree row is closed,
+since that stage now stays within 25.3 ps of extraction against its margin
+of 30 ps (r28). The check that compares the flow's wire calibration with
+extraction layer by layer (*Project checks*, "Wire R and C") finds every
+layer of the lane within 3.0% and every layer of the top within 2.4%, apart
+from the top's M7 capacitance, which stays undecided (r28).
 
 .. list-table::
    :header-rows: 1
 
-   * - area
+   * - key
      - open item
      - run
-   * - top routing
-     - 33 router violations, all where the top's wires meet the lanes' pins
-       on their pin edges. They are shorts between pads on pins 0.096 um
-       apart and pads over the lanes' abstract obstructions. They fail
-       sign-off's routing, lvs (6 shorts) and drc (four M6 bends and two M6
-       spacings) checks.
-     - r12f
-   * - top extraction
-     - the shorts stop the flow's extraction of the top, so the flow
-       times the routed top on global-route estimates and its wire R and C
-       check cannot run there
-     - r12f
-   * - top timing
-     - setup misses by 2.2 ps at SS on 2 of 16,533 endpoints, from
-       ``op_data[56]`` into ``u_dispatch.d_illegal``. Until it closes,
-       ``op_data`` has 2.2 ps less than its 330 ps budget. Timed flat, the
-       same path misses by 3.1 ps, and 381 drivers have no parasitics.
-     - r12f
-   * - top electrical
-     - hold buffer ``hold22498`` drives ``std_line[245]`` with 183 ps of
-       transition against 150 ps (2 pins, both modes)
-     - r12f
-   * - top supply
-     - static drop of 2.35% on ``VDD`` and 2.11% on ``VSS`` against 2.0%, and
-       3.25% and 3.00% with the lane's against 3.0%
-     - r12, r12f
-   * - estimates
-     - wire capacitance before extraction is 9 to 28% below the lane's
-       extraction, and the lane's placement, clock tree and global route
-       stages overstate slack beyond their margins. The top's synthesis,
-       floorplan and placement stages do too, mostly on port paths.
-     - r12, r12f
+   * - ``check_margins_valu_lane_place``
+     - placement's slack exceeds the extracted slack by up to 39.8 ps
+       (margin 37 ps) at 4 of its 1,000 worst endpoints, the result registers
+       of one array cell, which the tree clocks ahead of the registers' mean
+       arrival
+     - r28
+   * - ``check_margins_valu_lane_cts``
+     - the clock tree stage exceeds the extracted slack by up to 43.8 ps
+       (margin 30 ps) at 12 endpoints, the same array cell registers, whose
+       clock arrival the stage estimates earlier than extraction finds it
+     - r28
+   * - ``check_margins_valu_lane_grt``
+     - global route exceeds the extracted slack by 21.4 ps (margin 20 ps) at
+       one register file write data pin
+     - r28
+   * - ``check_margins_valu_top_synth``
+     - synthesis exceeds the extracted slack by more than 75 ps at 185 of its
+       1,000 worst endpoints, up to 123.4 ps at
+       ``u_dispatch.d_rest_mask[133]``, because it has no wires, no input
+       buffers, no scan flops and an ideal clock, and the input paths from
+       ``op_data`` fan out across the dispatch registers
+     - r28
+   * - ``check_margins_valu_top_floorplan``
+     - the floorplan stage exceeds it by more than 75 ps at 15 endpoints, up
+       to 97.5 ps at ``u_dispatch.d_aop[1]``, for the same causes apart from
+       the input buffers and scan flops
+     - r28
+   * - ``check_margins_valu_top_place``
+     - placement exceeds it by more than 37 ps at 24 endpoints, up to
+       58.9 ps at ``u_dispatch.d_aop[2]``, the dispatch registers behind
+       ``op_data``, which the later stages buffer and clock apart from the
+       ideal clock that placement sees
+     - r28
+   * - ``check_rc_valu_top_capacitance``
+     - the top's calibration reads M7 capacitance 2.7% under extraction.
+       That is inside 5%, but not once twice the fit error of 1.26% is
+       added, and the check leaves the layer undecided. M7 carries about
+       2,500 nets at the top, and their extracted capacitance moves by up to
+       3% from one layout to the next, so a fit on one run does not settle
+       the next.
+     - r28
