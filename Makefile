@@ -261,8 +261,16 @@ check-rc:
 
 fit-rc: tech
 	@[ -n "$(RUN)" ] || { echo "fit-rc: RUN must name the run that routed $(BUILD)/$(RC_STAGE).odb"; exit 1; }
-	$(call logged_check,fit_rc,check_rc,FIT_OUT=$(RC_CALIBRATION) RUN=$(RUN) DESIGN=$(BUILD)/$(RC_STAGE).odb LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_rc.tcl)
+	$(call logged_check,fit_rc,check_rc,FIT_OUT=$(RC_CALIBRATION) RUN=$(RUN) FIT_WITH="$(FIT_WITH)" DESIGN=$(BUILD)/$(RC_STAGE).odb LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_rc.tcl)
 	$(MAKE) tech
+
+# The nets of another routed layout (RC_ROWS_DESIGN, of run RUN), which
+# fit-rc pools with its own by FIT_WITH="RUN=$(OWN_CHECK_DIR)/rc_rows_RUN.txt".
+RC_ROWS_DESIGN ?= $(BUILD)/$(RC_STAGE).odb
+.PHONY: rc-rows
+rc-rows: tech
+	@[ -n "$(RUN)" ] || { echo "rc-rows: RUN must name the run that routed $(RC_ROWS_DESIGN)"; exit 1; }
+	$(call logged_check,rc_rows_$(RUN),check_rc,ROWS_OUT=$(OWN_CHECK_DIR)/rc_rows_$(RUN).txt DESIGN=$(RC_ROWS_DESIGN) LEVEL=$(LEVEL) TECH=$(TECH) $(PNR_RUN) scripts/check_rc.tcl)
 
 # Instances of one stage by class (doc/checks.rst); STAGE names the stage's
 # file, and 1_synth reads the synthesized netlist.

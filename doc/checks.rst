@@ -539,7 +539,9 @@ own.
    * - ``calibration(compared_with)``
      - the rc file the comparison was made with
    * - ``calibration(nets)``
-     - routed nets in the fit
+     - routed nets in the fit, pooled layouts included
+   * - ``calibration(pooled)``
+     - each pooled layout as run, database and nets (only with ``FIT_WITH``)
    * - ``calibration(layer,<layer>)``
      - ``resistance`` (kohm/um), ``capacitance`` (fF/um), the fit error of
        each in percent (``resistance_error``, ``capacitance_error``) and the
@@ -548,6 +550,25 @@ own.
 The set-up stops on a calibration of another level, a layer that is not a
 metal, a figure that is missing or not positive, or a file without run,
 database or layer.
+
+A fit can pool the nets of several routed layouts. The top's extracted M7
+capacitance swung by about 3% from one layout to the next (0.1544 fF/um in
+r25, 0.1587 in r26), so a figure fitted on one layout left the next one off
+by as much. ``make rc-rows RUN=<run> RC_ROWS_DESIGN=<database>`` extracts
+another layout and keeps its nets in ``build/<level>/checks/rc_rows_<run>.txt``
+(``ROWS_OUT`` to the script), and
+``make fit-rc RUN=<run> FIT_WITH="<run>=<rows file> ..."`` fits on its own
+layout's nets and those together. The calibration then lists each pooled
+layout as ``calibration(pooled)`` (run, database and nets), and the set-up
+names them in the header of the level's rc file. A rows file whose first line
+does not name the same extraction rules, a line that is not one net, or a
+file without nets stops the fit before anything is written::
+
+   FIT_OUT=build/checks/rc_bad.tcl RUN=bad FIT_WITH="bad=tests/cases/rc_rows_foreign.txt" \
+     LEVEL=valu_top DESIGN=build/valu_top/6_final.odb TECH=build/tech $PNR_RUN scripts/check_rc.tcl
+
+It fails with ``FAIL fit valu_top: tests/cases/rc_rows_foreign.txt was not
+written by ROWS_OUT with rcx_patterns.rules`` and exit status 1.
 
 There are two bad inputs. ``tests/cases/check_rc_m3_resistance.tcl`` is the
 lane's rc file with the calibration of run r13 and the M3 resistance 20%

@@ -389,6 +389,12 @@ foreach level $levels {
     append named [lindex $calibrated end]
     lappend header "# $named take the calibration $source, fitted by scripts/check_rc.tcl"
     lappend header "# to extraction of [dict get $calibration database] of run [dict get $calibration run]."
+    if {[dict exists $calibration pooled]} {
+      foreach entry [dict get $calibration pooled] {
+        lassign $entry other_run other_design nets
+        lappend header "# The fit pools the $nets routed nets of $other_design of run $other_run."
+      }
+    }
     lappend header "# The other layers and the vias take the base of rc.tcl."
   }
   write_rc [file join $out rc_$level.tcl] $header $figures
