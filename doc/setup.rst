@@ -106,7 +106,11 @@ SLVT may make up at most 28% of the standard cells of each level, taps,
 fill, decap and macros left out (``tech(slvt_cap)``). Synthesis fails above
 the cap, the ECO stage swaps SLVT cells with setup to spare back to their
 LVT twins down to 26.5%, and ``scripts/check_slvt.tcl`` holds the finished
-level to the cap.
+level to the cap. A cell is swapped only where its paths keep 65 ps of setup
+slack (``settings(eco,vt_margin)``). The swap comes after global route, the
+last stage that the stage margins judge, and with 30 ps it took lane paths
+that global route had at 83 ps down to 33 ps, past the clock tree and
+placement margins (r16). With 65 ps the lane's SLVT share ends at 24.6%.
 
 Routing layers
 --------------

@@ -96,10 +96,14 @@ set settings(eco,setup_margin) 3
 # clock pin slew past which the ECO stage splits a clock wire, 20 ps inside
 # the 150 ps limit at SS
 set settings(eco,clock_slew) 130
-# SLVT share after the ECO stage, under the cap of 28% (ps of setup slack
-# that a cell swapped to LVT keeps)
+# SLVT share after the ECO stage, under the cap of 28%. A cell gives way to
+# its LVT twin only where its paths keep vt_margin ps of setup slack. The
+# recovery comes after every stage that the stage margins judge, and at 30 ps
+# it took array cell results that global route had at 83 ps down to 33 ps in
+# the lane (r16). The stages' 1,000 worst endpoints end near 80 ps, so 65 ps
+# leaves them within their stages' margins.
 set settings(eco,slvt_target) 0.265
-set settings(eco,vt_margin) 30
+set settings(eco,vt_margin) 65
 
 # finish
 set settings(finish,cell_gds) [list $tech(platform)/gds/asap7sc7p5t_28_L_220121a.gds $tech(platform)/gds/asap7sc7p5t_28_SL_220121a.gds]
