@@ -73,6 +73,7 @@ set started [clock seconds]
 global_route -guide_file $build/6_1_grt.guide -congestion_report_file $build/6_1_grt_congestion.rpt -verbose
 set route_seconds [expr {[clock seconds] - $started}]
 estimate_parasitics -global_routing
+views_constraints
 
 with_output_to_variable before_repair {
   puts [views_table {slow fast}]
@@ -90,6 +91,7 @@ detailed_placement
 check_placement
 global_route -end_incremental -guide_file $build/6_1_grt.guide -congestion_report_file $build/6_1_grt_congestion.rpt
 estimate_parasitics -global_routing
+views_constraints
 source scripts/endpoints.tcl
 write_endpoints $build/grt.endpoints
 

@@ -110,6 +110,17 @@ proc views_violations {path} {
   return $count
 }
 
+# Port budgets count from the register nearest the clock's mean arrival,
+# which the SDC picks as it is read. Read before the wires were known, it
+# picked a register 20 ps before the mean of the extracted layout, and the
+# ECO stage read the dispatch inputs 22 ps better than sign-off did. The
+# stages behind the tree read it again once their parasitics are in place.
+proc views_constraints {} {
+  global build
+  read_sdc $build/1_synth.sdc
+  set_propagated_clock [all_clocks]
+}
+
 # Extraction refuses a layout with shorts, so a route that did not close is
 # timed on its global routes.
 # Extraction does not feed the timer by itself, so its result goes through
@@ -121,8 +132,10 @@ proc views_parasitics {violations} {
     set spef [file join $build extracted.spef]
     write_spef $spef
     read_spef $spef
+    views_constraints
     return "extracted parasitics"
   }
   estimate_parasitics -global_routing
+  views_constraints
   return "parasitics from the global routes, as the route left $violations violations"
 }

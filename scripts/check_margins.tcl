@@ -87,6 +87,13 @@ if {$parasitics eq "spef"} {
   set origin "placement estimate"
 }
 
+# The SDC picks the register that port budgets count from by the clock
+# arrivals that it sees, so it is read again on the wires just loaded.
+read_sdc $build/1_synth.sdc
+if {[llength $held]} {
+  set_case_analysis 0 $held
+}
+
 proc reference_slack {name} {
   set objects [get_pins -quiet $name]
   if {![llength $objects]} {
