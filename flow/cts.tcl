@@ -292,6 +292,26 @@ proc cts_port_registers {} {
   return [dict values $registers]
 }
 
+# Plain tree nets of a root within reach of a place, the best few first: a
+# net promises its driver's arrival plus the offset, against the target
+proc cts_nets_toward {root x y reach exclude offset target} {
+  global tree_nets dbu settings
+  set ranked {}
+  foreach candidate [dict get $tree_nets $root] {
+    lassign $candidate cx cy candidate_net name
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+    if {$distance > $reach || $candidate_net eq $exclude} {
+      continue
+    }
+    set driven [cts_arrival slow $root [get_pins $name/Y]]
+    if {$driven ne ""} {
+      lappend ranked [list [expr {abs($driven + $offset - $target)}] $candidate_net]
+    }
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$settings(cts,macro_tries) - 1}]]
+  return [lmap entry $ranked {lindex $entry 1}]
+}
+
 # The lanes' registers sit the lane's own latency behind its clock pin. The
 # tree builder balances the pin by the view's clock tree paths, which span
 # the lane's first to last register, and so leaves the lanes' registers up to
@@ -355,23 +375,10 @@ if {[info exists settings(cts,lane_skew)]} {
       set from [$input getNet]
       set buffer_input [cts_arrival slow $root [get_pins [$buffer getName]/A]]
       lassign [$buffer getLocation] x y
-      set ranked {}
-      foreach candidate [dict get $tree_nets $root] {
-        lassign $candidate cx cy candidate_net name
-        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-        if {$distance > $settings(cts,lane_reach) || $candidate_net eq $net} {
-          continue
-        }
-        set driven [cts_arrival slow $root [get_pins $name/Y]]
-        if {$driven ne ""} {
-          lappend ranked [list [expr {abs($driven + $arrival - $buffer_input - $target)}] $candidate_net]
-        }
-      }
-      set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$settings(cts,macro_tries) - 1}]]
+      set ranked [cts_nets_toward $root $x $y $settings(cts,lane_reach) $net [expr {$arrival - $buffer_input}] $target]
       set best $from
       lassign [lane_error $root $pin $lane_latency $mean_before] best_error best_arrival best_mean
-      foreach entry $ranked {
-        set candidate_net [lindex $entry 1]
+      foreach candidate_net $ranked {
         $input disconnect
         $input connect $candidate_net
         lassign [lane_error $root $pin $lane_latency $mean_before] error now mean
@@ -400,6 +407,152 @@ if {[info exists settings(cts,lane_skew)]} {
   }
   puts "cts: lanes' registers [format %.1f $lane_latency] ps behind their clock pins"
   foreach line $lane_moves {
+    puts "cts:   $line"
+  }
+}
+
+# The tree builder balances gated branches only coarsely, and a gate moves
+# all its registers at once. Between layouts the dispatch gate's registers
+# came 8 to 30 ps before the clock's mean, and the load line gate's up to
+# 57 ps after it, past sign-off's port skew (r26 and a rebuild of it). The
+# register moves below mend single registers, and leave late ones behind a
+# gate. A gate whose port registers lie further than settings(cts,gate_skew)
+# from the mean, on average, is hung on the tree net nearby that brings them
+# nearest the mean, unless that moves the mean itself by more than
+# settings(cts,lane_skew).
+proc cts_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [cts_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Registers' clock pins below a gate, by full name
+proc cts_gated_sinks {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$master isSequential]} {
+        dict set found [$inst getName]/[[$iterm getMTerm] getName] 1
+      }
+    }
+  }
+  return $found
+}
+
+# {error gate_mean others_mean}: the gate's port registers against the
+# clock's mean, and the mean of the registers not under the gate; an error
+# of 1e30 where these moved by more than the bound
+proc gate_error {root pins below others_before} {
+  global settings
+  estimate_parasitics -placement
+  set sinks [dict get [::clock_arrival::sinks $root] slow]
+  set total 0.0
+  set others 0.0
+  set count 0
+  dict for {pin time} $sinks {
+    set total [expr {$total + $time}]
+    if {![dict exists $below [get_full_name $pin]]} {
+      set others [expr {$others + $time}]
+      incr count
+    }
+  }
+  set mean [expr {$total / [dict size $sinks]}]
+  set others [expr {$others / max(1, $count)}]
+  set times {}
+  foreach pin $pins {
+    set arrival [cts_arrival slow $root $pin]
+    if {$arrival ne ""} {
+      lappend times $arrival
+    }
+  }
+  if {![llength $times]} {
+    return [list 1e30 "" $others $mean]
+  }
+  set gate_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {$others_before ne "" && abs($others - $others_before) > $settings(cts,lane_skew)} {
+    return [list 1e30 $gate_mean $others $mean]
+  }
+  return [list [expr {abs($gate_mean - $mean)}] $gate_mean $others $mean]
+}
+
+if {[info exists settings(cts,gate_skew)]} {
+  estimate_parasitics -placement
+  set gate_moves {}
+  set gated {}
+  foreach inst [cts_port_registers] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set gate [cts_gate $iterm]
+      if {$gate ne "NULL"} {
+        dict lappend gated [$gate getName] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  dict for {gate_name pins} $gated {
+    set gate [$block findInst $gate_name]
+    set input [$gate findITerm CLK]
+    set from [$input getNet]
+    lassign [cts_root $from] root plain
+    if {!$plain} {
+      lappend gate_moves "$gate_name: behind another gate, left"
+      continue
+    }
+    set below [cts_gated_sinks $gate]
+    lassign [gate_error $root $pins $below ""] best_error gate_before others_before mean_before
+    if {$gate_before eq "" || $best_error <= $settings(cts,gate_skew)} {
+      lappend gate_moves [format "%s: %d port registers %+.1f ps from the mean, left" $gate_name [llength $pins] \
+        [expr {$gate_before eq "" ? 0.0 : $gate_before - $mean_before}]]
+      continue
+    }
+
+    # tree nets within reach, by the arrival they promise
+    set at_gate [cts_arrival slow $root [get_pins $gate_name/CLK]]
+    lassign [$gate getLocation] x y
+    set ranked [cts_nets_toward $root $x $y $settings(cts,gate_reach) $from [expr {$gate_before - $at_gate}] $mean_before]
+    set best $from
+    set best_gate $gate_before
+    set best_mean $mean_before
+    foreach candidate_net $ranked {
+      $input disconnect
+      $input connect $candidate_net
+      lassign [gate_error $root $pins $below $others_before] error now others mean
+      if {$error < $best_error} {
+        lassign [list $candidate_net $error $now $mean] best best_error best_gate best_mean
+      }
+    }
+    $input disconnect
+    $input connect $best
+    lappend gate_moves [format "%s: %d port registers %+.1f ps from the mean %.1f, now %+.1f from %.1f on %s" $gate_name \
+      [llength $pins] [expr {$gate_before - $mean_before}] $mean_before [expr {$best_gate - $best_mean}] $best_mean [$best getName]]
+  }
+  estimate_parasitics -placement
+  puts "cts: clock gates ahead of port registers"
+  foreach line $gate_moves {
     puts "cts:   $line"
   }
 }
@@ -618,6 +771,13 @@ puts $report ""
 if {[info exists lane_moves]} {
   puts $report "Lane clock pins against the flops' mean less [format %.1f $lane_latency] ps:"
   foreach line $lane_moves {
+    puts $report "  $line"
+  }
+  puts $report ""
+}
+if {[info exists gate_moves]} {
+  puts $report "Clock gates ahead of port registers, against the flops' mean:"
+  foreach line $gate_moves {
     puts $report "  $line"
   }
   puts $report ""

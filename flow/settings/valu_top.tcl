@@ -73,6 +73,11 @@ set settings(cts,port_reach) 40
 set settings(cts,lane_skew) 5
 set settings(cts,lane_reach) 200
 set settings(cts,lane_buffers) {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# Clock gates ahead of port registers: how far their registers may lie from
+# the mean on average, and how far the gate may reach for another tree net,
+# in um
+set settings(cts,gate_skew) 10
+set settings(cts,gate_reach) 100
 # Late port registers that one tree net may take: with no bound, 44 went
 # onto one BUFx12 leaf, whose 83 pins then saw 61.5 ps of clock slew at TT
 # against 60 ps (r16)
