@@ -1,31 +1,31 @@
 name,figure,value
 valu_lane,bench_cycles,1608
-valu_lane,cell_area_um2,10339.3
+valu_lane,cell_area_um2,10330.4
 valu_lane,core_area_um2,18989
 valu_lane,die_area_um2,19196.1
 valu_lane,excepted_endpoints,0
 valu_lane,exceptions,2
-valu_lane,hold_slack_ns,0.004184
+valu_lane,hold_slack_ns,0.004805
 valu_lane,period_ns,0.7407
-valu_lane,power_mw,172.228
-valu_lane,setup_slack_ns,0.033969
+valu_lane,power_mw,172.334
+valu_lane,setup_slack_ns,0.05204
 valu_lane,synth_cells,59894
 valu_lane,timed_endpoints,41120
-valu_lane,wire_length_um,654541
+valu_lane,wire_length_um,654531
 valu_top,bench_arrays,8
 valu_top,bench_cycles,636
 valu_top,bench_int8_macs_per_cycle,128
-valu_top,cell_area_um2,5913.5
+valu_top,cell_area_um2,5919.31
 valu_top,core_area_um2,23873.9
 valu_top,die_area_um2,103079
 valu_top,excepted_endpoints,7752
 valu_top,exceptions,11
-valu_top,hold_slack_ns,0.004916
+valu_top,hold_slack_ns,0.005113
 valu_top,int8_macs_per_array_cycle,16
 valu_top,max_delays_ns,11.7407
 valu_top,period_ns,0.7407
-valu_top,power_mw,821.522
-valu_top,setup_slack_ns,0.038897
-valu_top,synth_cells,27639
+valu_top,power_mw,822.142
+valu_top,setup_slack_ns,0.04235
+valu_top,synth_cells,27640
 valu_top,timed_endpoints,34352
-valu_top,wire_length_um,470802
+valu_top,wire_length_um,463003
