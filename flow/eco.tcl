@@ -242,6 +242,59 @@ if {[eco_short min $settings(eco,hold_margin)]} {
   set_dont_use $tech(dont_use,layout)
 }
 
+# Flat, the port budgets count from the mean over the top's registers and
+# the lanes', and the tree stage balances the lanes' registers against the
+# top's at SS. At FF they came 18 ps after the top's mean in r35, which the
+# top's own hold checks at its outputs do not see, and the flat timing
+# missed hold by 5.1 ps at scan_out[0]. For this repair the outputs on a
+# clock that reaches the lanes get that offset as extra hold, from the
+# lanes' clock pins and the latency that the lane's abstract stage writes.
+proc eco_lane_offset {clock} {
+  global lane_dir
+  set channel [open [file join $lane_dir valu_lane_fast.latency]]
+  set latency [string trim [read $channel]]
+  close $channel
+  set times {}
+  foreach pin [get_pins -quiet u_lane_*/[get_name $clock]] {
+    with_output_to_variable text {
+      report_arrival -scene fast -digits 1 $pin
+    }
+    if {[regexp "\\([get_name $clock] \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend times [expr {($early + $late) / 2 + $latency}]
+    }
+  }
+  if {![llength $times]} {
+    return 0.0
+  }
+  set lanes [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [expr {$lanes - [mean_clock_arrival [get_name $clock] fast]}]
+}
+
+if {[string match extracted* $parasitics] && [info exists settings(eco,flat_outputs)]} {
+  set flat_lines {}
+  foreach clock [all_clocks] {
+    set offset [eco_lane_offset $clock]
+    set outputs {}
+    foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+      if {[get_name [get_property $path endpoint_clock]] eq [get_name $clock]} {
+        lappend outputs [get_ports [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    lappend flat_lines [format "%s: the lanes' registers %+.1f ps from the top's mean at FF, %d outputs" \
+      [get_name $clock] $offset [llength $outputs]]
+    if {$offset > 0 && [llength $outputs]} {
+      set_output_delay -min [expr {-1.05 * $offset}] {*}[at_mean_arrival [get_name $clock]] $outputs
+    }
+  }
+  foreach line $flat_lines {
+    puts "eco: $line"
+  }
+  unset_dont_use $tech(hold_cells)
+  repair_timing -hold -hold_margin $settings(eco,hold_margin) {*}[views_hold_options]
+  set_dont_use $tech(dont_use,layout)
+  views_constraints
+}
+
 # On extracted wires, setup ends still short of the margin are mended by
 # sizing alone, after the hold buffers: in r13 the lane's reset input ended
 # 1.7 ps short in sign-off behind its hold buffers, and the top's dispatch

@@ -98,6 +98,8 @@ set settings(route,end_iteration) 64
 # ECO on the routed database
 set settings(eco,hold_margin) 5
 set settings(eco,setup_margin) 3
+# outputs held for the lanes' registers at FF, as flat timing counts them
+set settings(eco,flat_outputs) 1
 # clock pin slew past which the ECO stage splits a clock wire, 20 ps inside
 # the 150 ps limit at SS
 set settings(eco,clock_slew) 130
