@@ -360,3 +360,51 @@ runs are named by their plusargs (``tb/README.rst``).
        and gives it the size, that brings the lane's registers to the top's
        mean, from the latency that the lane's abstract stage writes.
      - ``make check-flat-timing`` (r26, r28)
+   * - 42
+     - The ECO stage's SLVT recovery swaps every cell whose paths keep
+       30 ps of setup slack. It comes after global route, the last stage
+       that the stage margins judge, and took lane paths that global route
+       had at 83 ps down to 33 ps, past the placement and clock tree
+       margins (r16 to r28).
+     - minor
+     - A swapped cell has to keep 65 ps (``settings(eco,vt_margin)``), which
+       leaves the stages' 1,000 worst endpoints within their margins.
+     - ``make check-margins LEVEL=valu_lane`` (r29, r35)
+   * - 43
+     - The port budgets count from the register that the SDC finds nearest
+       the clock's mean as it is read. The global route, detailed route and
+       ECO stages read it before their parasitics, and the ECO stage read
+       the dispatch inputs 22 ps better than sign-off, which missed setup
+       by 9.0 ps (r31).
+     - serious
+     - Those stages and the stage margin check read the SDC again once
+       their wires are loaded (``views_constraints``).
+     - sign-off's slack check of the top (r32, r33, r35)
+   * - 44
+     - The clock tree stage moved single port registers, but not those
+       behind a clock gate that came late. The load line gate's registers
+       arrived 57.6 ps after the mean at SS (r29), past sign-off's 37 ps.
+     - serious
+     - A clock gate whose port registers lie over 10 ps from the mean on
+       average is hung on the tree net that brings them to it.
+     - sign-off's clocks check of the top (r30 to r33, r35)
+   * - 45
+     - Before the tree the top's port paths are timed from an ideal edge,
+       and after it from the mean arrival taken late at the launch and
+       early at the capture, so the derates take a tenth of the latency
+       (about 40 ps at SS) from every port path that the early stages did
+       not see.
+     - minor
+     - The flow's port delays before the tree carry that share.
+     - ``make check-margins LEVEL=valu_top`` (r33, r35)
+   * - 46
+     - The tree stage balances the lanes' registers against the top's at SS
+       only. At FF they came 23.6 ps after the top's mean, and flat, where
+       the port budgets count from the mean over both, the top's outputs
+       missed hold by 5.1 ps at ``scan_out[0]`` (r35), which the top's own
+       sign-off passed.
+     - serious
+     - The ECO stage repairs hold at the top's outputs with that offset
+       added, from the lanes' clock pins and the lane's latency at FF
+       (``settings(eco,flat_outputs)``).
+     - ``make check-flat-timing`` (r36)

@@ -15,7 +15,7 @@ valu_lane,wire_length_um,654531
 valu_top,bench_arrays,8
 valu_top,bench_cycles,636
 valu_top,bench_int8_macs_per_cycle,128
-valu_top,cell_area_um2,5919.31
+valu_top,cell_area_um2,5919.42
 valu_top,core_area_um2,23873.9
 valu_top,die_area_um2,103079
 valu_top,excepted_endpoints,7752
@@ -28,4 +28,4 @@ valu_top,power_mw,822.142
 valu_top,setup_slack_ns,0.04235
 valu_top,synth_cells,27640
 valu_top,timed_endpoints,34352
-valu_top,wire_length_um,463003
+valu_top,wire_length_um,463011
