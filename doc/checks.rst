@@ -443,7 +443,9 @@ SE pins would fill the list, so the first two calls are made with it held at
 
 The check reads the routed database (``6_final.odb``) with sign-off's
 slow-corner parasitics and the flow SDC, and looks up the slack of each
-listed endpoint::
+listed endpoint. The SDC is read a second time once the parasitics are in,
+because it picks the register that the port budgets count from by the
+clock arrivals that it sees, as sign-off does on its own wires::
 
    LEVEL=valu_lane TECH=build/tech $PNR_RUN scripts/check_margins.tcl
 

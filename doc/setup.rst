@@ -110,7 +110,7 @@ level to the cap. A cell is swapped only where its paths keep 65 ps of setup
 slack (``settings(eco,vt_margin)``). The swap comes after global route, the
 last stage that the stage margins judge, and with 30 ps it took lane paths
 that global route had at 83 ps down to 33 ps, past the clock tree and
-placement margins (r16). With 65 ps the lane's SLVT share ends at 24.6%.
+placement margins (r16). With 65 ps the lane's SLVT share ends at 24.4% (r36).
 
 Routing layers
 --------------
@@ -226,9 +226,12 @@ flow again now that its router shorts are gone (record
 whose top is sparser than r13's (``runs/r14_calibration_hold_and_size.rst``),
 again on run r18, since on r17 the r14 figures read M3 3.1% high with a fit
 error of 1.0%, too close to the 5% bound to pass (``runs/r20_release.rst``),
-then on r21, and last on r25, whose balanced lane clocks changed the top's
-M7 (``runs/r28_release.rst``). The release run routes the top with the
-figures of r25.
+then on r21, then on r25, whose balanced lane clocks changed the top's
+M7 (``runs/r28_release.rst``), and last on r26 pooled with r25
+(``make fit-rc RUN=r26 FIT_WITH=...``), since the top's extracted M7
+capacitance moved between 0.1544 and 0.1587 fF/um from one layout to the
+next (``runs/r36_margins.rst``). The release run routes the top with the
+pooled figures.
 Resistance agrees with the base within 0.1% on every layer. The lane's
 capacitance is 15 to 28% above the base on every layer, and the top's, on
 its sparser wiring, is below the lane's on every layer.
@@ -244,33 +247,33 @@ its sparser wiring, is below the lane's on every layer.
    * - M2
      - 0.0297076
      - 0.228863
-     - 0.0297144
-     - 0.209082
+     - 0.0297147
+     - 0.206617
    * - M3
      - 0.031286
      - 0.197513
-     - 0.0312829
-     - 0.14187
+     - 0.0312816
+     - 0.142031
    * - M4
      - 0.018036
      - 0.219635
-     - 0.0180347
-     - 0.178475
+     - 0.0180349
+     - 0.178012
    * - M5
      - 0.0189929
      - 0.215167
-     - 0.0189912
-     - 0.160594
+     - 0.018991
+     - 0.160401
    * - M6
      - 0.0118795
      - 0.201927
-     - 0.0118815
-     - 0.180054
+     - 0.0118818
+     - 0.178559
    * - M7
      - (base)
      - (base)
      - 0.0125106
-     - 0.154399
+     - 0.156487
 
 The lane's figures were fitted on 81,465 routed nets and the top's on
 47,156. The fit error of each capacitance is between 0.4% and 1.6%, the

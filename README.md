@@ -14,16 +14,16 @@ partition `valu_lane`, hardened once and placed four times, and the top
 
 ![valu_top after routing](runs/valu_top_final.png)
 
-**Status: release 1.0** (`doc/release.rst`). In the release run r28,
-built from a fresh clone at commit 063c483 by one `make signoff`, both
+**Status: release 1.0** (`doc/release.rst`). In the release run r36,
+built from a fresh clone at commit 76fafcc by one `make signoff`, both
 levels end their whole sign-off runs, in both modes and at the release bars,
 in `SIGNOFF PASS`. The flat timing of the whole unit passes in both modes at
-the slow and fast corners. Two targets of the specification stay open, and
-`make signoff` reports them as open: the stage margins of placement, the
-clock tree and global route in the lane and of synthesis, the floorplan and
-placement at the top, and the top's M7 wire capacitance before
-extraction, which lies within 5% but is undecided against the fit error
-(see Open items).
+the slow and fast corners. Two targets of the specification stay open at the
+top, and `make signoff` reports them as open: the stage margins of
+synthesis, the floorplan and placement, and the top's M7 wire capacitance
+before extraction, which lies within 5% but is undecided against the fit
+error (see Open items). The lane meets every stage margin and every layer's
+wire figures.
 
 The RTL is frozen as of commit 3180ec2 (`doc/plan.rst`, "RTL freeze"). From
 there an RTL change needs a reason from a report, a review finding or a
@@ -38,34 +38,35 @@ in `doc/setup.rst`, and the correlation record of the release run in
 
 ## Targets
 
-Figures come from the release run r28 (`runs/r28_release.rst`): the whole
+Figures come from the release run r36 (`runs/r36_margins.rst`): the whole
 sign-off run of each level and the project's own checks on that build, from
-a fresh clone at commit 063c483. Its top is the layout of r26, whose record
-run wrote `runs/signoff.csv`, and its lane that of r16.
+a fresh clone at commit 76fafcc. The lane has the layout of r33, and the top
+that of r33 with two hold buffers of the ECO stage; their record runs wrote
+`runs/signoff.csv`.
 
-| target | specification | measured (r28) |
+| target | specification | measured (r36) |
 |---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C | lane: setup +34.0 ps (SS), hold +4.2 ps (FF); top: setup +38.9 ps (SS), hold +4.9 ps (FF) |
+| core clock | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C | lane: setup +52.0 ps (SS), hold +4.8 ps (FF); top: setup +42.4 ps (SS), hold +5.1 ps (FF) |
 | memory clock | 1.0 GHz | top: in the slack above, no miss |
-| port registers | within 5% of the period (37 ps) of the mean clock arrival | lane 22.4 ps; top 32.4 ps |
+| port registers | within 5% of the period (37 ps) of the mean clock arrival | lane 20.9 ps; top 35.7 ps |
 | int8 MACs per array and cycle | at least 16 | 16 (128 a cycle on 8 arrays over a steady window), bench `test=workload` in sign-off |
 | int8 multiply, issue to write-back | at most 8 cycles | 7 (at most 13 from acceptance to completion, asserted), bench `test=latency` |
 | FP32, issue to write-back | at most 12 cycles | 11 (at most 20 from acceptance to completion, asserted), bench `test=latency` |
-| size | about 315,000 instances, 80 macros | 339,794 placed, 360,851 after the ECO stage (taps in, fill out): 79,030 in each lane and 44,735 at the top (the 4 lanes among them); 80 register files (`make count-cells`) |
-| cells per level | under about 110,000 | synthesis: lane 59,894, top 27,639 (`LANE_ARRAYS` = 2) |
+| size | about 315,000 instances, 80 macros | 339,681 placed, 360,391 after the ECO stage (taps in, fill out): 78,829 in each lane and 45,079 at the top (the 4 lanes among them); 80 register files (`make count-cells`) |
+| cells per level | under about 110,000 | synthesis: lane 59,894, top 27,640 (`LANE_ARRAYS` = 2) |
 | partition utilization at start | 66% | 65.8% (`check-floorplan`) |
 | lane and die outline | at most 19,200 and 103,100 um2 | lane 127.872 x 150.120 um (19,196 um2), die 260.064 x 396.360 um (103,079 um2) |
 | channel between lanes | at most 8 um | 4.32 um (`check-floorplan`) |
-| SLVT share per level | at most 28% | lane 22.7%, top 12.2% (`check-slvt`) |
+| SLVT share per level | at most 28% | lane 24.4%, top 13.2% (`check-slvt`) |
 | static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.91% of VDD and 0.89% of VSS; top 0.99% of VDD and 1.21% of VSS with the lanes' power; summed 1.90% and 2.11% (`check-ir-sum`) |
 | coverage | 90% of lines and branches | lane 98.2% and 97.3%, top 98.9% and 98.2% |
-| pre-extraction R and C | within 5% of extraction, M2 to each level's top layer | lane within 3.0% on every layer; top R within 0.1% and C of M2 to M6 within 2.4%; M7 C 2.7% under extraction with a fit error of 1.26%, undecided (open) (`check-rc`) |
-| stage margins | each stage within its margin on the 1,000 worst setup endpoints | open: lane placement 39.8 ps against 37 ps (4 endpoints), clock tree 43.8 against 30 (12), global route 21.4 against 20 (1); top synthesis 123.4 against 75 (185), floorplan 97.5 against 75 (15), placement 58.9 against 37 (24); the top's clock tree (25.3 ps) and global route (4.9 ps) and the lane's synthesis and floorplan are within (`check-margins`, open) |
+| pre-extraction R and C | within 5% of extraction, M2 to each level's top layer | lane within 2.4% on every layer; top R within 0.1% and C of M2 to M6 within 2.6%; M7 C 2.2% over extraction with a fit error of 1.57%, undecided (open) (`check-rc`) |
+| stage margins | each stage within its margin on the 1,000 worst setup endpoints | lane: every stage within its margin; top: clock tree (19.6 ps against 30) and global route (18.1 against 20) within, open: synthesis 103.6 against 75 (95 endpoints), floorplan 94.8 against 75 (13), placement 39.6 against 37 (4) (`check-margins`, open) |
 | routing | no router violation | 0 at both levels |
 | equivalence | last netlist equal to the RTL | both levels (own check and sign-off's `equiv`) |
 | scan | chains stitched, shift simulation of the routed netlist | 8 lane and 18 top chains shift (`check-scan`) |
-| flat timing | the unit timed flat with both levels' parasitics | both modes pass at SS and FF: setup +32.7 ps (SS), hold +4.9 ps (FF), with each lane's registers balanced to the top's mean arrival (`check-flat-timing`) |
-| power | (no limit) | lane 172.2 mW; top 821.5 mW with its four lanes |
+| flat timing | the unit timed flat with both levels' parasitics | both modes pass at SS and FF: setup +21.1 ps (SS), hold +1.3 ps (FF), with the top's outputs held for the lanes' registers at FF (`check-flat-timing`) |
+| power | (no limit) | lane 172.3 mW; top 822.1 mW with its four lanes |
 
 ## Building and testing
 
@@ -81,7 +82,7 @@ the RTL and the sign-off command's early check on the placed DEF. A miss that
 | command | what it does |
 |---|---|
 | `make tech` | technology set-up from the installed kit into `build/tech` (`doc/setup.rst`) |
-| `make fit-rc LEVEL=... RUN=...` | a level's wire calibration from its routed database, into `flow/settings/rc_LEVEL.tcl` |
+| `make fit-rc LEVEL=... RUN=...` | a level's wire calibration from its routed database, into `flow/settings/rc_LEVEL.tcl`; `FIT_WITH` pools the nets of other layouts that `make rc-rows` kept |
 | `make synth LEVEL=valu_lane` | synthesis of one level |
 | `make finish LEVEL=valu_top` | a level to GDS through floorplan, power grid, placement, clock tree, global and detailed route, ECO and finish (the top builds the lane and its views first) |
 | `make abstract LEVEL=valu_lane` | the lane to GDS, with its LEF and its slow, typical and fast timing views |
@@ -112,17 +113,21 @@ runs are listed in `tools/README.rst`.
 Every miss of sign-off and of the project's own checks stands in
 `signoff/pending` with its figure, cause and the attempts made:
 
-- **Stage margins** (`check_margins_*`). The early stages' slack exceeds
-  the extracted slack by more than their margins at a few lane endpoints
-  (the result registers of one array cell, and one register-file write
-  pin) and, at the top, at the dispatch registers behind `op_data`, where
-  synthesis sees no wires, input buffers, scan flops or clock tree. The
-  margins were kept as derived in `doc/checks.rst`.
+- **Stage margins at the top** (`check_margins_valu_top_*`). Synthesis,
+  the floorplan and placement exceed their margins at 95, 13 and 4 of the
+  1,000 worst endpoints, on the `op_data` paths into the dispatch
+  registers, which gain a port buffer, hold buffers, the scan flops' setup
+  and their wires after synthesis. The margins were kept as derived in
+  `doc/checks.rst`. The lane, and the top's clock tree and global route,
+  are within their margins.
 - **The top's M7 capacitance before extraction** (`check_rc_valu_top_capacitance`).
-  It reads 2.7% under extraction, with a fit error of 1.26%, so the 5%
-  bound is undecided. M7's extracted capacitance moves by about 3% from one
-  layout of the top to the next (`runs/r28_release.rst`).
-The top's mutant survivor 24 (a register-file read enable stuck at 1) is a
+  It reads 2.2% over extraction, with a fit error of 1.57%, so the 5%
+  bound is undecided. M7's extracted capacitance moves by up to 5% from one
+  layout of the top to the next (`runs/r36_margins.rst`).
+
+Two figures pass with little room: the top's port registers lie up to
+35.7 ps from the mean clock arrival at SS (limit 37.0), and the flat hold
+slack at FF is +1.3 ps at `cmp_status[0]`. The top's mutant survivor 24 (a register-file read enable stuck at 1) is a
 known weakness of sign-off's bench, which cannot take the read assertion
 that catches it in the project's own bench runs (`tb/README.rst`). The
 known limitations of the release are in `doc/release.rst`.
