@@ -89,9 +89,9 @@ tech:
 	  tclsh scripts/techsetup.tcl $(PLATFORM_DIR) $(TECH))
 
 # synthesis
-SYNTH_INPUTS = $(SYNTH_SCRIPT) tools/tools.mk $(LEVEL_TECH_FILES) $(RTL) $(BLACKBOX_RTL) $(BLACKBOX_LIB) $(SDC) $(SIGNOFF_SDC)
+SYNTH_INPUTS = $(SYNTH_SCRIPT) $(SYNTH_ENDPOINTS_HOOK) tools/tools.mk $(LEVEL_TECH_FILES) $(RTL) $(BLACKBOX_RTL) $(BLACKBOX_LIB) $(SDC) $(SIGNOFF_SDC)
 SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_THREADS) $(BLACKBOX)
-SYNTH_OUTPUTS = $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc $(BUILD)/1_synth.rpt
+SYNTH_OUTPUTS = $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc $(BUILD)/1_synth.rpt $(BUILD)/synth.endpoints
 
 # The top is synthesized against the lane's timing view, so the lane comes first.
 SYNTH_NEEDS_valu_lane =
@@ -99,7 +99,8 @@ SYNTH_NEEDS_valu_top = abstract-lane
 
 synth: tech $(SYNTH_NEEDS_$(LEVEL))
 	$(call staged,synth $(LEVEL),$(BUILD)/.synth.sha,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),$(SYNTH_OUTPUTS),$(LOGS)/synth.log,\
-	  RTL="$(RTL)" BLACKBOX="$(BLACKBOX)" BLACKBOX_RTL="$(BLACKBOX_RTL)" BLACKBOX_LIB="$(BLACKBOX_LIB)" SDC=$(SDC) SIGNOFF_SDC=$(SIGNOFF_SDC) $(SYNTH_RUN))
+	  RTL="$(RTL)" BLACKBOX="$(BLACKBOX)" BLACKBOX_RTL="$(BLACKBOX_RTL)" BLACKBOX_LIB="$(BLACKBOX_LIB)" SDC=$(SDC) SIGNOFF_SDC=$(SIGNOFF_SDC) $(SYNTH_RUN) && \
+	  BLACKBOX_LIB="$(BLACKBOX_LIB)" SDC=$(SDC) SIGNOFF_SDC=$(SIGNOFF_SDC) $(SYNTH_ENDPOINTS_RUN))
 
 # Layout stages: each reads the one before and writes its database and a DEF
 # copy. Where a stage script writes no DEF, the hook writes it from the database.

@@ -23,12 +23,6 @@ link_design $level
 read_sdc $build/1_synth.sdc
 source $tech(rc,$level)
 
-# Worst endpoints for the stage margin check, in functional mode
-# (scripts/endpoints.tcl); without its tree the shift enable's many loads
-# would also fill the list.
-source scripts/endpoints.tcl
-write_endpoints $build/synth.endpoints
-
 # The scan flops are swapped in before the die is sized, because SDFH is a
 # quarter larger than DFFHQN and the utilization must count it.
 source flow/scan_swap.tcl
@@ -77,6 +71,11 @@ tapcell \
   -row_min_width 14
 
 report_design_area
+
+# Worst endpoints for the stage margin check, in functional mode
+# (scripts/endpoints.tcl); without its tree the shift enable's many loads
+# would also fill the list.
+source scripts/endpoints.tcl
 write_endpoints $build/floorplan.endpoints
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def
