@@ -15,10 +15,38 @@ if {$valu_mode eq "shift"} {
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name mem_clk -period $mem_period [get_ports mem_clk]
-set_clock_uncertainty -setup 22 [get_clocks core_clk]
+
+# After the tree the derates below take a tenth of its latency out of every
+# path whose launch and capture part at the root: port budgets count from the
+# registers' mean arrival, taken late at the launch and early at the capture,
+# and register paths across the spine keep little of the common tree (about
+# 400 ps on core_clk and 270 ps on mem_clk at SS in r26). The stages before
+# the tree carry that share as setup uncertainty on every path of the clock.
+# With it in the port delays alone, r36's floorplan read the reduction's
+# register paths up to 88 ps better than extraction.
+set core_share 0.0
+set mem_share 0.0
+if {$valu_mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set core_share [expr {(1.05 - 0.95) * 400}]
+  set mem_share [expr {(1.05 - 0.95) * 270}]
+}
+set_clock_uncertainty -setup [expr {22 + $core_share}] [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
-set_clock_uncertainty -setup 30 [get_clocks mem_clk]
+set_clock_uncertainty -setup [expr {30 + $mem_share}] [get_clocks mem_clk]
 set_clock_uncertainty -hold 8 [get_clocks mem_clk]
+
+# A clock gate's clock pin comes ahead of its registers by the gate and the
+# tree below it, from 55 ps for the dispatch's configuration gates of 12
+# registers to 177 ps for a line gate of 512 (r37, SS). The stages before the
+# tree see the least of it on every gate, since with ideal clocks r36's
+# floorplan read the dispatch's output gate enable 95 ps better than
+# extraction. The tree stage takes it off again (flow/cts.tcl).
+if {$valu_mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set gate_clocks [get_pins -quiet *u_icg/CLK]
+  if {[llength $gate_clocks]} {
+    set_clock_latency -50 $gate_clocks
+  }
+}
 
 # Sign-off holds the test inputs in each mode. The flow leaves them free so
 # that the shift paths are repaired for hold together with the functional ones.
@@ -50,34 +78,20 @@ set_max_transition 150 [current_design]
 set core_clocked [at_mean_arrival core_clk]
 set mem_clocked [at_mean_arrival mem_clk]
 
-# Before the tree the port budgets count from an ideal edge. After it they
-# count from the registers' mean arrival, taken late at the launch and early
-# at the capture, so the derates above take a tenth of the tree's latency out
-# of every port path (about 400 ps on core_clk and 270 ps on mem_clk at SS in
-# r26). The stages before the tree carry that share in their port delays, to
-# judge port paths as the routed level will: without it, r26's synthesis read
-# the dispatch inputs up to 123 ps better than extraction.
-set core_share 0.0
-set mem_share 0.0
-if {$valu_mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
-  set core_share [expr {(1.05 - 0.95) * 400}]
-  set mem_share [expr {(1.05 - 0.95) * 270}]
-}
-
 # dispatch side
-set_input_delay {*}$core_clocked -max [expr {330 + $core_share}] [get_ports {op_valid op_data[*]}]
+set_input_delay {*}$core_clocked -max 330 [get_ports {op_valid op_data[*]}]
 set_input_delay {*}$core_clocked -min 0 [get_ports {op_valid op_data[*]}]
-set_output_delay {*}$core_clocked -max [expr {370 + $core_share}] [get_ports op_ready]
+set_output_delay {*}$core_clocked -max 370 [get_ports op_ready]
 set_output_delay {*}$core_clocked -min 0 [get_ports op_ready]
-set_output_delay {*}$core_clocked -max [expr {370 + $core_share}] [get_ports {cmp_* red_valid red_data[*] red_thread[*] red_tag[*]}]
+set_output_delay {*}$core_clocked -max 370 [get_ports {cmp_* red_valid red_data[*] red_thread[*] red_tag[*]}]
 set_output_delay {*}$core_clocked -min 0 [get_ports {cmp_* red_valid red_data[*] red_thread[*] red_tag[*]}]
-set_input_delay {*}$core_clocked -max [expr {370 + $core_share}] [get_ports red_ready]
+set_input_delay {*}$core_clocked -max 370 [get_ports red_ready]
 set_input_delay {*}$core_clocked -min 0 [get_ports red_ready]
 
 # L2 side
-set_input_delay {*}$mem_clocked -max [expr {500 + $mem_share}] [get_ports {ld_valid ld_data[*] st_ready}]
+set_input_delay {*}$mem_clocked -max 500 [get_ports {ld_valid ld_data[*] st_ready}]
 set_input_delay {*}$mem_clocked -min 0 [get_ports {ld_valid ld_data[*] st_ready}]
-set_output_delay {*}$mem_clocked -max [expr {500 + $mem_share}] [get_ports {ld_ready st_valid st_data[*]}]
+set_output_delay {*}$mem_clocked -max 500 [get_ports {ld_ready st_valid st_data[*]}]
 set_output_delay {*}$mem_clocked -min 0 [get_ports {ld_ready st_valid st_data[*]}]
 
 # The test inputs get their delay in the flow only, see the bound below. It
@@ -93,13 +107,13 @@ if {$valu_mode eq "flow"} {
 # the period outside.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core_clocked -max [expr {0.2 * $core_period + $core_share}] $core_scan_in
+set_input_delay {*}$core_clocked -max [expr {0.2 * $core_period}] $core_scan_in
 set_input_delay {*}$core_clocked -min 0 $core_scan_in
-set_output_delay {*}$core_clocked -max [expr {0.2 * $core_period + $core_share}] $core_scan_out
+set_output_delay {*}$core_clocked -max [expr {0.2 * $core_period}] $core_scan_out
 set_output_delay {*}$core_clocked -min 0 $core_scan_out
-set_input_delay {*}$mem_clocked -max [expr {0.2 * $mem_period + $mem_share}] [get_ports {scan_in[16] scan_in[17]}]
+set_input_delay {*}$mem_clocked -max [expr {0.2 * $mem_period}] [get_ports {scan_in[16] scan_in[17]}]
 set_input_delay {*}$mem_clocked -min 0 [get_ports {scan_in[16] scan_in[17]}]
-set_output_delay {*}$mem_clocked -max [expr {0.2 * $mem_period + $mem_share}] [get_ports {scan_out[16] scan_out[17]}]
+set_output_delay {*}$mem_clocked -max [expr {0.2 * $mem_period}] [get_ports {scan_out[16] scan_out[17]}]
 set_output_delay {*}$mem_clocked -min 0 [get_ports {scan_out[16] scan_out[17]}]
 
 # The flow times the test inputs, which sign-off holds constant. They reach

@@ -386,7 +386,8 @@ more pessimistic than the routed level always passes.
    * - synthesis
      - ``synth.endpoints``
      - 75
-     - the synthesized netlist, ideal clocks, no wires
+     - synthesis's own timing of its netlist, ideal clocks, wires
+       estimated from the area
    * - floorplan
      - ``floorplan.endpoints``
      - 75
@@ -414,21 +415,35 @@ and gets the skew budget of sign-off's clock check (30 ps). Global
 route knows the detours, and only coupling and the router's own choices are
 left (20 ps).
 
-Each stage writes its file with ``write_endpoints`` from
+Before the tree the flow's constraints of the top carry the derates' share
+of the tree's latency as setup uncertainty (40 ps on ``core_clk`` and 27 ps
+on ``mem_clk``, ``constraints/valu_top.sdc``), so the stages before the tree
+see the budgets that the routed top will have, on register paths as on port
+paths. They also give every clock gate's clock pin a latency of -50 ps, the
+least that any gate comes ahead of its registers after the tree, and the
+tree stage takes it off before it builds the tree.
+
+Each layout stage writes its file with ``write_endpoints`` from
 ``scripts/endpoints.tcl``, one line per endpoint with the slack in ps, the
 capturing clock and the pin. The stage scripts source it and call it as
 follows. Before placement ``scan_en`` has no buffer tree and its thousands of
-SE pins would fill the list, so the first two calls are made with it held at
+SE pins would fill the list, so the floorplan's call is made with it held at
 0 (``set_case_analysis``), as the placement stage does while it places.
+Synthesis writes ``synth.endpoints`` in the same form from its own timing of
+the written netlist, with the same inputs held and with the constraints'
+derates (the synthesis script aims beyond them), in a second step of
+``make synth`` (``tools/hooks/synth_endpoints.tcl``). There the clock column
+holds ``-`` where the endpoint is no register's data pin. Until r36 the
+synthesis stage was timed by the layout tool on the synthesized netlist
+without wires. On r36 that read the top's dispatch paths up to 104 ps better
+than extraction, where synthesis's own timing of the same netlist read no
+endpoint more than 6 ps better.
 
 .. list-table::
    :header-rows: 1
 
    * - script
      - call
-   * - ``flow/floorplan.tcl``
-     - after reading ``1_synth.sdc`` and before the scan flops are swapped:
-       ``write_endpoints $build/synth.endpoints``
    * - ``flow/floorplan.tcl``
      - at the end: ``write_endpoints $build/floorplan.endpoints``
    * - ``flow/place.tcl``

@@ -408,3 +408,43 @@ runs are named by their plusargs (``tb/README.rst``).
        added, from the lanes' clock pins and the lane's latency at FF
        (``settings(eco,flat_outputs)``).
      - ``make check-flat-timing`` (r36)
+   * - 47
+     - The synthesis stage was timed by the layout tool on the synthesized
+       netlist without wires. It read the top's dispatch paths up to 104 ps
+       better than extraction (r36), where synthesis's own timing of the
+       same netlist, with its wires estimated from the area, read none more
+       than 6 ps better.
+     - minor
+     - Synthesis writes the stage's endpoints from its own timing, with the
+       constraints' derates (``tools/hooks/synth_endpoints.tcl``).
+     - ``make check-margins LEVEL=valu_top`` (r37 to r41)
+   * - 48
+     - Before the tree only the top's port paths carried the derates' share
+       of the tree's latency. Register paths across the spine, whose clocks
+       part near the root, lost it after the tree, and r36's floorplan read
+       the reduction's register paths up to 88 ps better than extraction.
+     - minor
+     - The stages before the tree carry the share as setup uncertainty on
+       every path of the clock (40 ps on ``core_clk``, 27 ps on
+       ``mem_clk``).
+     - ``make check-margins LEVEL=valu_top`` (r37, r39)
+   * - 49
+     - With ideal clocks a clock gate's enable is timed against the
+       registers' edge, while after the tree the gate's clock pin comes 55
+       to 177 ps ahead of its registers. r36's floorplan read the dispatch's
+       output gate enable 95 ps better than extraction.
+     - minor
+     - The stages before the tree give every gate's clock pin a latency of
+       -50 ps, the least lead, which the tree stage takes off again. Left
+       on, it hid the gated registers from the tree builder, and they lay
+       491 ps apart (r38). The gate with 468 registers still misses the
+       floorplan and placement margins (open).
+     - ``make check-margins LEVEL=valu_top`` (r39 to r41)
+   * - 50
+     - The top's global route rebuilt the logic behind two dispatch inputs
+       into their input buffers, and the ECO stage then put in new port
+       buffers after its last repair, which cost 24 ps of setup (r37).
+     - minor
+     - Input buffers stay at their pins through every repair of the top
+       (``settings(keep_port_buffers)``), and the ECO stage adds none.
+     - the top's ECO report (r39)

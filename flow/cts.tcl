@@ -9,8 +9,17 @@ source flow/views.tcl
 set_thread_count $env(THREADS)
 
 read_db $build/4_place.odb
+views_port_buffers
 views_read {slow fast}
 read_sdc $build/1_synth.sdc
+
+# The clock gates' latency that the constraints give the stages before the
+# tree hid the registers behind the gates from the tree builder and from the
+# arrivals below, which then lay 491 ps apart (r38).
+set gate_clocks [get_pins -quiet *u_icg/CLK]
+if {[llength $gate_clocks]} {
+  unset_clock_latency $gate_clocks
+}
 source $tech(rc,$level)
 set_wire_rc -clock -layer $tech(clock_layer)
 set_dont_use $tech(dont_use,layout)

@@ -10,6 +10,7 @@ source flow/views.tcl
 set_thread_count $env(THREADS)
 
 read_db $build/6_2_route.odb
+views_port_buffers
 views_read {slow fast}
 set ::clock_tree_built 1
 read_sdc $build/1_synth.sdc

@@ -4,9 +4,11 @@ set build $env(BUILD)
 set lane_dir [file join [file dirname $build] valu_lane]
 source $env(TECH)/tech.tcl
 source flow/settings/$level.tcl
+source flow/views.tcl
 set_thread_count $env(THREADS)
 
 read_db $build/3_pdn.odb
+views_port_buffers
 source flow/read_libs.tcl
 read_sdc $build/1_synth.sdc
 source $tech(rc,$level)

@@ -30,6 +30,16 @@ proc views_hold_options {} {
   return {}
 }
 
+# Option of the layout tool's own that keeps the input buffers of a level
+# whose settings ask for it, from tools/tools.mk
+proc views_port_buffers {} {
+  global settings
+  if {[info exists settings(keep_port_buffers)] && $settings(keep_port_buffers) &&
+      [info exists ::env(PNR_PORT_BUFFER_OPTIONS)]} {
+    set_opt_config {*}$::env(PNR_PORT_BUFFER_OPTIONS)
+  }
+}
+
 # worst slack, total of the misses and their count in one path group
 proc views_slack {corner group delay} {
   with_output_to_variable worst_text {

@@ -28,6 +28,8 @@ set settings(max_layer) M7
 # placement
 set settings(place_density) 0.65
 set settings(port_buffer) BUFx4_ASAP7_75t_L
+# Input buffers are kept at their pins by every repair (views_port_buffers)
+set settings(keep_port_buffers) 1
 set settings(region_density) 0.5
 set settings(enable_fanout) 16
 set settings(timing_nets) 20
