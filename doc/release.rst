@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 of Grosbeak-VALU is the four-lane SIMD arithmetic unit at
 1.35 GHz on ASAP7, built in two levels: the lane partition ``valu_lane``,
 placed four times, and the top ``valu_top``. It is the layout of the
-release run r36, built from a fresh clone at commit 76fafcc by one
-``make signoff`` (``runs/r36_margins.rst``).
+release run r42, built from a fresh clone at commit d33474c by one
+``make signoff`` (``runs/r42_early_stages.rst``).
 
 Contents
 --------
@@ -42,7 +42,7 @@ every view from the committed files, and ``make handoff`` collects them.
 Figures of the release run
 --------------------------
 
-The release run r36 took 2,617 s on one machine at six threads,
+The release run r42 took 2,290 s on one machine at six threads,
 from an empty ``build/`` to the correlation record, and ended with status
 0. Both levels ended their whole sign-off runs in ``SIGNOFF PASS``
 (``runs/signoff_valu_lane.txt``, ``runs/signoff_valu_top.txt``).
@@ -55,36 +55,36 @@ from an empty ``build/`` to the correlation record, and ended with status
      - ``valu_top``
    * - setup slack, SS (ps)
      - +52.0
-     - +42.4
+     - +32.1
    * - hold slack, FF (ps)
      - +4.8
-     - +5.1
+     - +5.3
    * - port registers from the mean arrival, SS (ps, limit 37.0)
      - 20.9
-     - 35.7
+     - 16.6
    * - power (mW, TT, workload run)
      - 172.3
-     - 822.1 with the four lanes
+     - 822.0 with the four lanes
    * - static IR drop, VDD / VSS
      - 0.91% / 0.89%
      - 0.99% / 1.21% with the lanes' power (summed 1.90% / 2.11%)
    * - instances after the ECO stage (``make count-cells``)
      - 78,829
-     - 45,079, the four lane instances among them
+     - 44,887, the four lane instances among them
    * - SLVT share (limit 28%)
      - 24.4%
-     - 13.2%
+     - 12.8%
    * - wire R and C before extraction (within 5%)
      - every layer within 2.4%
-     - M2 to M6 within 2.6%, M7 undecided
+     - every layer within 1.8%
    * - stage margins
      - every stage within
-     - clock tree and global route within; synthesis, floorplan and
+     - synthesis, clock tree and global route within; floorplan and
        placement open
 
 The flat timing of the whole unit, with both levels' netlists and
-parasitics, passes in both modes at SS and FF (setup +21.1 ps at SS, hold
-+1.3 ps at FF).
+parasitics, passes in both modes at SS and FF (setup +30.9 ps at SS, hold
++4.9 ps at FF).
 
 The project's own checks on the same build: the routed gate, scan shift of
 the routed netlists (8 lane and 18 top chains), the four-state reset,
@@ -116,20 +116,20 @@ Open items
 The items below stand in ``signoff/pending`` with their figures and the
 attempts made.
 
-- Stage margins at the top. Synthesis, the floorplan and placement exceed
-  their margins at 95, 13 and 4 of the 1,000 worst endpoints, by up to
-  28.6, 19.8 and 2.6 ps, on the ``op_data`` paths into the dispatch
-  registers, which gain a port buffer, hold buffers, the scan flops' setup
-  and their wires after synthesis. The top's clock tree and global route,
-  and every stage of the lane, are within their margins.
-- The top's M7 capacitance before extraction reads 2.2% above extraction
-  with a fit error of 1.57%, so the 5% bound is undecided. Its extracted
-  figure moves by up to 5% from one layout of the top to the next.
-- The top's port registers lie up to 35.7 ps from the mean clock arrival at
-  SS, against 37.0 ps. It passes, but with less room than in r28 (32.4 ps).
-- The flat timing of the unit passes hold at FF by 1.3 ps, at
-  ``cmp_status[0]``, after the ECO stage held the top's outputs for the
-  lanes' registers, which arrive 23.6 ps after the top's mean at FF.
+- Stage margins of the top's floorplan and placement. The floorplan exceeds
+  its margin at one of the 1,000 worst endpoints (99.9 ps against 75) and
+  placement at two (up to 54.7 ps against 37), all at the enables of the
+  dispatch's and the reduction's output clock gates. After the tree a
+  gate's clock comes 55 to 177 ps ahead of its registers (r37), and the
+  stages before the tree allow every gate 50 ps. Synthesis, the clock tree and global
+  route of the top, and every stage of the lane, are within their margins.
+
+Weaknesses that pass:
+
+- The top's extracted wire capacitance moves from one layout to the next,
+  and the calibration read M2 between -3.1% and +3.9% of extraction over
+  r36 to r41. A change of the top can therefore leave a layer undecided
+  against the fit error, as in r40 and r41.
 - The top's mutant survivor 24 (a register-file read enable stuck at 1)
   survives sign-off's bench, which cannot take the read assertion that
   catches it in the project's own bench runs (``tb/README.rst``).

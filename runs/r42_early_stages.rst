@@ -139,11 +139,62 @@ clock gate enables:
 
 The dispatch's output gate leads its 468 registers by about 110 ps after
 the tree and gets 50 ps before it. A larger lead for the large gates moved
-the misses elsewhere (r40, r41). The capacitance of the top's layers also
-moves from layout to layout by up to 3% (M2 -3.1% to +3.9% over r36 to
-r41), so that any change of the top can leave one layer undecided. r39's
-layout has every layer within its bound.
+the misses elsewhere (r40, r41). The extracted capacitance of the top's
+layers also moves from layout to layout, and the calibration read M2
+between -3.1% and +3.9% of extraction over r36 to r41, so that any change
+of the top can leave one layer undecided. r39's layout has every layer
+within its bound.
 
 The release run r42
 -------------------
 
+r42 rebuilt both levels from a fresh clone at commit d33474c, with
+``make signoff RUN=r42`` as one command. It took 2,290 s and exited with
+status 0. The lane's layout equals r36's and the top's equals r39's (the
+same DEF checksums). Both levels ended their whole sign-off runs in
+``SIGNOFF PASS``, the top's record check within 2% of ``runs/signoff.csv``
+(19 of 19 items):
+
+.. code-block:: text
+
+   SIGNOFF PASS valu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS valu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS flat func slow core_clk setup: WNS 30.9 ps at u_dispatch.d_vd_hot[52]$_DFF_P_/D, parasitics of build/signoff
+   PASS flat func fast core_clk hold: WNS 4.9 ps at u_lane_2/gen_array[1].u_array.wide3[186]$_DFF_P_/SI, parasitics of build/signoff
+   check_rc valu_top: 12 pass, 0 fail, 0 open
+   check_margins valu_top: 3 pass, 0 fail, 2 open
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - r36
+     - r42
+   * - setup at SS / hold at FF (ps)
+     - +42.4 / +5.1
+     - +32.1 / +5.3
+   * - port registers from the mean at SS (ps, limit 37.0)
+     - 35.7
+     - 16.6
+   * - clock transition at TT (ps)
+     - 49.7
+     - 32.0
+   * - flat timing, setup at SS / hold at FF (ps)
+     - +21.1 / +1.3
+     - +30.9 / +4.9
+   * - instances after the ECO stage
+     - 45,079
+     - 44,887
+   * - SLVT share
+     - 13.2%
+     - 12.8%
+   * - power (mW)
+     - 822.1
+     - 822.0
+
+Every other own check passed on the same build: the routed gate, scan shift
+(8 lane and 18 top chains), the four-state reset, the SLVT share, the summed
+IR drop (1.90% of VDD and 2.11% of VSS), equivalence of each level's last
+netlist with its RTL (EQUIVALENT), the hand-off manifest (22 files), the
+abstract (13 items) and the timing model (39 items).
+``doc/correlation.rst`` is generated from r42.

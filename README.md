@@ -14,16 +14,16 @@ partition `valu_lane`, hardened once and placed four times, and the top
 
 ![valu_top after routing](runs/valu_top_final.png)
 
-**Status: release 1.0** (`doc/release.rst`). In the release run r36,
-built from a fresh clone at commit 76fafcc by one `make signoff`, both
+**Status: release 1.0** (`doc/release.rst`). In the release run r42,
+built from a fresh clone at commit d33474c by one `make signoff`, both
 levels end their whole sign-off runs, in both modes and at the release bars,
 in `SIGNOFF PASS`. The flat timing of the whole unit passes in both modes at
-the slow and fast corners. Two targets of the specification stay open at the
-top, and `make signoff` reports them as open: the stage margins of
-synthesis, the floorplan and placement, and the top's M7 wire capacitance
-before extraction, which lies within 5% but is undecided against the fit
-error (see Open items). The lane meets every stage margin and every layer's
-wire figures.
+the slow and fast corners, and every layer's wire figures of both levels lie
+within 5% of extraction. One target of the specification stays open at the
+top, and `make signoff` reports it as open: the stage margins of the
+floorplan and placement miss at one and two endpoints, all at clock gate
+enables (see Open items). The lane, and the top's synthesis, clock tree and
+global route stages, meet their margins.
 
 The RTL is frozen as of commit 3180ec2 (`doc/plan.rst`, "RTL freeze"). From
 there an RTL change needs a reason from a report, a review finding or a
@@ -38,35 +38,34 @@ in `doc/setup.rst`, and the correlation record of the release run in
 
 ## Targets
 
-Figures come from the release run r36 (`runs/r36_margins.rst`): the whole
-sign-off run of each level and the project's own checks on that build, from
-a fresh clone at commit 76fafcc. The lane has the layout of r33, and the top
-that of r33 with two hold buffers of the ECO stage; their record runs wrote
-`runs/signoff.csv`.
+Figures come from the release run r42 (`runs/r42_early_stages.rst`): the
+whole sign-off run of each level and the project's own checks on that build,
+from a fresh clone at commit d33474c. The lane has the layout of r33 and the
+top that of r39; their record runs wrote `runs/signoff.csv`.
 
-| target | specification | measured (r36) |
+| target | specification | measured (r42) |
 |---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C | lane: setup +52.0 ps (SS), hold +4.8 ps (FF); top: setup +42.4 ps (SS), hold +5.1 ps (FF) |
+| core clock | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C | lane: setup +52.0 ps (SS), hold +4.8 ps (FF); top: setup +32.1 ps (SS), hold +5.3 ps (FF) |
 | memory clock | 1.0 GHz | top: in the slack above, no miss |
-| port registers | within 5% of the period (37 ps) of the mean clock arrival | lane 20.9 ps; top 35.7 ps |
+| port registers | within 5% of the period (37 ps) of the mean clock arrival | lane 20.9 ps; top 16.6 ps |
 | int8 MACs per array and cycle | at least 16 | 16 (128 a cycle on 8 arrays over a steady window), bench `test=workload` in sign-off |
 | int8 multiply, issue to write-back | at most 8 cycles | 7 (at most 13 from acceptance to completion, asserted), bench `test=latency` |
 | FP32, issue to write-back | at most 12 cycles | 11 (at most 20 from acceptance to completion, asserted), bench `test=latency` |
-| size | about 315,000 instances, 80 macros | 339,681 placed, 360,391 after the ECO stage (taps in, fill out): 78,829 in each lane and 45,079 at the top (the 4 lanes among them); 80 register files (`make count-cells`) |
-| cells per level | under about 110,000 | synthesis: lane 59,894, top 27,640 (`LANE_ARRAYS` = 2) |
+| size | about 315,000 instances, 80 macros | 340,251 placed, 360,199 after the ECO stage (taps in, fill out): 78,829 in each lane and 44,887 at the top (the 4 lanes among them); 80 register files (`make count-cells`) |
+| cells per level | under about 110,000 | synthesis: lane 59,894, top 27,547 (`LANE_ARRAYS` = 2) |
 | partition utilization at start | 66% | 65.8% (`check-floorplan`) |
 | lane and die outline | at most 19,200 and 103,100 um2 | lane 127.872 x 150.120 um (19,196 um2), die 260.064 x 396.360 um (103,079 um2) |
 | channel between lanes | at most 8 um | 4.32 um (`check-floorplan`) |
-| SLVT share per level | at most 28% | lane 24.4%, top 13.2% (`check-slvt`) |
+| SLVT share per level | at most 28% | lane 24.4%, top 12.8% (`check-slvt`) |
 | static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.91% of VDD and 0.89% of VSS; top 0.99% of VDD and 1.21% of VSS with the lanes' power; summed 1.90% and 2.11% (`check-ir-sum`) |
 | coverage | 90% of lines and branches | lane 98.2% and 97.3%, top 98.9% and 98.2% |
-| pre-extraction R and C | within 5% of extraction, M2 to each level's top layer | lane within 2.4% on every layer; top R within 0.1% and C of M2 to M6 within 2.6%; M7 C 2.2% over extraction with a fit error of 1.57%, undecided (open) (`check-rc`) |
-| stage margins | each stage within its margin on the 1,000 worst setup endpoints | lane: every stage within its margin; top: clock tree (19.6 ps against 30) and global route (18.1 against 20) within, open: synthesis 103.6 against 75 (95 endpoints), floorplan 94.8 against 75 (13), placement 39.6 against 37 (4) (`check-margins`, open) |
+| pre-extraction R and C | within 5% of extraction, M2 to each level's top layer | lane within 2.4% on every layer; top R within 0.1% and C within 1.8% on every layer, each with twice its fit error inside 5% (`check-rc`) |
+| stage margins | each stage within its margin on the 1,000 worst setup endpoints | lane: every stage within its margin; top: synthesis (12.2 ps against 75), clock tree (28.4 against 30) and global route (12.9 against 20) within, open: floorplan 99.9 against 75 (1 endpoint), placement 54.7 against 37 (2) (`check-margins`, open) |
 | routing | no router violation | 0 at both levels |
 | equivalence | last netlist equal to the RTL | both levels (own check and sign-off's `equiv`) |
 | scan | chains stitched, shift simulation of the routed netlist | 8 lane and 18 top chains shift (`check-scan`) |
-| flat timing | the unit timed flat with both levels' parasitics | both modes pass at SS and FF: setup +21.1 ps (SS), hold +1.3 ps (FF), with the top's outputs held for the lanes' registers at FF (`check-flat-timing`) |
-| power | (no limit) | lane 172.3 mW; top 822.1 mW with its four lanes |
+| flat timing | the unit timed flat with both levels' parasitics | both modes pass at SS and FF: setup +30.9 ps (SS), hold +4.9 ps (FF) (`check-flat-timing`) |
+| power | (no limit) | lane 172.3 mW; top 822.0 mW with its four lanes |
 
 ## Building and testing
 
@@ -113,24 +112,24 @@ runs are listed in `tools/README.rst`.
 Every miss of sign-off and of the project's own checks stands in
 `signoff/pending` with its figure, cause and the attempts made:
 
-- **Stage margins at the top** (`check_margins_valu_top_*`). Synthesis,
-  the floorplan and placement exceed their margins at 95, 13 and 4 of the
-  1,000 worst endpoints, on the `op_data` paths into the dispatch
-  registers, which gain a port buffer, hold buffers, the scan flops' setup
-  and their wires after synthesis. The margins were kept as derived in
-  `doc/checks.rst`. The lane, and the top's clock tree and global route,
-  are within their margins.
-- **The top's M7 capacitance before extraction** (`check_rc_valu_top_capacitance`).
-  It reads 2.2% over extraction, with a fit error of 1.57%, so the 5%
-  bound is undecided. M7's extracted capacitance moves by up to 5% from one
-  layout of the top to the next (`runs/r36_margins.rst`).
+- **Stage margins of the top's floorplan and placement**
+  (`check_margins_valu_top_floorplan`, `check_margins_valu_top_place`). The
+  floorplan exceeds its margin at one of the 1,000 worst endpoints (99.9 ps
+  against 75) and placement at two (up to 54.7 ps against 37), all at the
+  enables of the dispatch's and the reduction's output clock gates. After
+  the tree a gate's clock comes 55 to 177 ps ahead of its registers, and
+  the stages before the tree give every gate 50 ps. Larger leads for the
+  large gates moved the misses to other paths (`runs/r42_early_stages.rst`).
+  The margins were kept as derived in `doc/checks.rst`.
 
-Two figures pass with little room: the top's port registers lie up to
-35.7 ps from the mean clock arrival at SS (limit 37.0), and the flat hold
-slack at FF is +1.3 ps at `cmp_status[0]`. The top's mutant survivor 24 (a register-file read enable stuck at 1) is a
-known weakness of sign-off's bench, which cannot take the read assertion
-that catches it in the project's own bench runs (`tb/README.rst`). The
-known limitations of the release are in `doc/release.rst`.
+The top's extracted wire capacitance moves from one layout to the next, and
+the calibration read M2 between -3.1% and +3.9% of extraction over r36 to
+r41. Any change of the top can therefore leave a layer undecided against
+the fit error. The layout of r42 has every layer within its bound. The top's mutant survivor 24 (a register-file read
+enable stuck at 1) is a known weakness of sign-off's bench, which cannot
+take the read assertion that catches it in the project's own bench runs
+(`tb/README.rst`). The known limitations of the release are in
+`doc/release.rst`.
 
 ## Documents
 
