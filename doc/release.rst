@@ -59,7 +59,7 @@ from an empty ``build/`` to the correlation record, and ended with status
    * - hold slack, FF (ps)
      - +4.8
      - +5.3
-   * - port registers from the mean arrival, SS (ps, limit 37.0)
+   * - port registers from the mean arrival, worst corner (ps, limit 37.0)
      - 20.9
      - 16.6
    * - power (mW, TT, workload run)

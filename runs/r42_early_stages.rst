@@ -173,7 +173,7 @@ same DEF checksums). Both levels ended their whole sign-off runs in
    * - setup at SS / hold at FF (ps)
      - +42.4 / +5.1
      - +32.1 / +5.3
-   * - port registers from the mean at SS (ps, limit 37.0)
+   * - port registers from the mean, worst corner (ps, limit 37.0)
      - 35.7
      - 16.6
    * - clock transition at TT (ps)

@@ -47,7 +47,7 @@ top that of r39; their record runs wrote `runs/signoff.csv`.
 |---|---|---|
 | core clock | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C | lane: setup +52.0 ps (SS), hold +4.8 ps (FF); top: setup +32.1 ps (SS), hold +5.3 ps (FF) |
 | memory clock | 1.0 GHz | top: in the slack above, no miss |
-| port registers | within 5% of the period (37 ps) of the mean clock arrival | lane 20.9 ps; top 16.6 ps |
+| port registers | within 5% of the period (37 ps) of the mean clock arrival | lane 20.9 ps; top 16.6 ps (FF, 12.5 ps at SS) |
 | int8 MACs per array and cycle | at least 16 | 16 (128 a cycle on 8 arrays over a steady window), bench `test=workload` in sign-off |
 | int8 multiply, issue to write-back | at most 8 cycles | 7 (at most 13 from acceptance to completion, asserted), bench `test=latency` |
 | FP32, issue to write-back | at most 12 cycles | 11 (at most 20 from acceptance to completion, asserted), bench `test=latency` |
