@@ -477,6 +477,15 @@ placed slack on three lane outputs::
      MARGIN_STAGES=place MARGIN_REFERENCE=build/valu_lane/4_place.odb \
      MARGIN_PARASITICS=placement $PNR_RUN scripts/check_margins.tcl
 
+The synthesis stage's endpoint step stops with exit status 1 on a report
+line that it cannot read or on a report without endpoints. The bad input
+``tests/cases/synth_endpoints_untimed.sdc`` times nothing, so synthesis's
+report holds only the longest untimed paths, and the step fails with
+``line not understood: no path is timed``. It takes the variables that
+``make synth`` passes, with ``SDC`` pointing at the bad file and ``BUILD`` at
+a scratch folder that holds a copy of ``1_synth.v`` (``SYNTH_ENDPOINTS_RUN``
+in ``tools/tools.mk``).
+
 Wire R and C
 ------------
 
