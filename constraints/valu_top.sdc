@@ -36,15 +36,27 @@ set_clock_uncertainty -setup [expr {30 + $mem_share}] [get_clocks mem_clk]
 set_clock_uncertainty -hold 8 [get_clocks mem_clk]
 
 # A clock gate's clock pin comes ahead of its registers by the gate and the
-# tree below it, from 55 ps for the dispatch's configuration gates of 12
-# registers to 177 ps for a line gate of 512 (r37, SS). The stages before the
-# tree see the least of it on every gate, since with ideal clocks r36's
-# floorplan read the dispatch's output gate enable 95 ps better than
-# extraction. The tree stage takes it off again (flow/cts.tcl).
+# tree below it, and the tree is deeper the more registers the gate has.
+# Measured on r39's layout at SS, against the registers' mean arrival and
+# with the derates' share above taken out, the configuration gates of 12
+# registers lead by 51 ps, the reduction's output gate of 64 by 81 ps and the
+# dispatch's output gate of 468 by 99 ps. The stages before the tree give
+# each gate 15 ps and 10 ps for each doubling of its registers, counted on
+# its output net (51, 75 and 104 ps for these three). With 50 ps on every
+# gate, r39's floorplan read the dispatch's output gate enable 99.9 ps
+# better than extraction. The tree stage takes it off again (flow/cts.tcl).
 if {$valu_mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
-  set gate_clocks [get_pins -quiet *u_icg/CLK]
-  if {[llength $gate_clocks]} {
-    set_clock_latency -50 $gate_clocks
+  foreach gate_clock [get_pins -quiet *u_icg/CLK] {
+    set gate_name [get_full_name $gate_clock]
+    set gated [get_pins -quiet [string range $gate_name 0 end-4]/GCLK]
+    set registers 0
+    if {[llength $gated]} {
+      set registers [llength [get_pins -quiet -of_objects [get_nets -of_objects $gated] -filter "direction == input"]]
+    }
+    if {$registers < 2} {
+      error "valu_top.sdc: clock gate $gate_name drives $registers registers"
+    }
+    set_clock_latency [expr {-(15.0 + 10.0 * log($registers) / log(2.0))}] $gate_clock
   }
 }
 
@@ -78,18 +90,28 @@ set_max_transition 150 [current_design]
 set core_clocked [at_mean_arrival core_clk]
 set mem_clocked [at_mean_arrival mem_clk]
 
+# The data inputs have minimum delays of 0 against the registers' mean
+# arrival, and after the tree most of their paths get a hold buffer at the
+# port: in r39, 429 of op_data's 444 worst paths carried 36 ps on average at
+# SS, red_ready's 45 ps and ld_data's 64 ps. The stages before the tree see
+# one hold buffer's delay on every data input.
+set port_hold 0.0
+if {$valu_mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set port_hold 35.0
+}
+
 # dispatch side
-set_input_delay {*}$core_clocked -max 330 [get_ports {op_valid op_data[*]}]
+set_input_delay {*}$core_clocked -max [expr {330 + $port_hold}] [get_ports {op_valid op_data[*]}]
 set_input_delay {*}$core_clocked -min 0 [get_ports {op_valid op_data[*]}]
 set_output_delay {*}$core_clocked -max 370 [get_ports op_ready]
 set_output_delay {*}$core_clocked -min 0 [get_ports op_ready]
 set_output_delay {*}$core_clocked -max 370 [get_ports {cmp_* red_valid red_data[*] red_thread[*] red_tag[*]}]
 set_output_delay {*}$core_clocked -min 0 [get_ports {cmp_* red_valid red_data[*] red_thread[*] red_tag[*]}]
-set_input_delay {*}$core_clocked -max 370 [get_ports red_ready]
+set_input_delay {*}$core_clocked -max [expr {370 + $port_hold}] [get_ports red_ready]
 set_input_delay {*}$core_clocked -min 0 [get_ports red_ready]
 
 # L2 side
-set_input_delay {*}$mem_clocked -max 500 [get_ports {ld_valid ld_data[*] st_ready}]
+set_input_delay {*}$mem_clocked -max [expr {500 + $port_hold}] [get_ports {ld_valid ld_data[*] st_ready}]
 set_input_delay {*}$mem_clocked -min 0 [get_ports {ld_valid ld_data[*] st_ready}]
 set_output_delay {*}$mem_clocked -max 500 [get_ports {ld_ready st_valid st_data[*]}]
 set_output_delay {*}$mem_clocked -min 0 [get_ports {ld_ready st_valid st_data[*]}]
