@@ -72,10 +72,18 @@ tapcell \
 
 report_design_area
 
-# Worst endpoints for the stage margin check, in functional mode
-# (scripts/endpoints.tcl); without its tree the shift enable's many loads
-# would also fill the list.
-source scripts/endpoints.tcl
-write_endpoints $build/floorplan.endpoints
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def
+
+# Worst endpoints for the stage margin check, in functional mode
+# (scripts/endpoints.tcl), on the wires of a trial placement made as the
+# placement stage makes its first one. The stage keeps none of it: the
+# database is written above. Timed without wires, r43's top floorplan read
+# a sequencer path 83 ps better than extraction (150.5 against 67.2 ps),
+# where synthesis, with wires estimated from the area, read 37.2 ps. Without
+# its tree the shift enable's many loads would also fill the list.
+global_placement -timing_driven -routability_driven -density $settings(place_density) \
+  -timing_driven_nets_percentage $settings(timing_nets)
+estimate_parasitics -placement
+source scripts/endpoints.tcl
+write_endpoints $build/floorplan.endpoints
