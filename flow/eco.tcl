@@ -191,47 +191,10 @@ proc eco_short {delay margin} {
 global_route -start_incremental
 
 # Clock pins over settings(eco,clock_slew) on the extracted wires get a
-# clock buffer halfway along the wire, which takes them off the long net.
-# The tree stage judges slew on estimates, and in r19 it hung the east
-# buffer macros' clock buffers 160 um from their tree net (167 ps at SS).
+# clock buffer halfway along the wire (views_clock_slew). The global-route
+# stage does the same on its own wires, so that this finds little left.
 if {[string match extracted* $parasitics] && [info exists settings(eco,clock_slew)]} {
-  set dbu [$block getDbUnitsPerMicron]
-  set clock_buffers 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set far {}
-    foreach iterm [$net getITerms] {
-      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[get_property [get_pins $pin_name] slew_max] > $settings(eco,clock_slew)} {
-        lappend far $iterm
-      }
-    }
-    if {$driver eq "" || ![llength $far]} {
-      continue
-    }
-    set x 0
-    set y 0
-    foreach iterm $far {
-      lassign [[$iterm getInst] getLocation] px py
-      incr x $px
-      incr y $py
-    }
-    lassign [$driver getLocation] dx dy
-    set x [expr {($dx + $x / [llength $far]) / 2.0 / $dbu}]
-    set y [expr {($dy + $y / [llength $far]) / 2.0 / $dbu}]
-    set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    incr clock_buffers
-    set buffer [insert_buffer -buffer_cell $settings(cts,macro_buffer) -load_pins $pins \
-      -location [list $x $y] -buffer_name clkbuf_eco_$clock_buffers -net_name clknet_eco_$clock_buffers]
-    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
-    puts [format "eco: %s takes %d clock pins of %s at %.1f %.1f" [get_full_name $buffer] [llength $far] [$net getName] $x $y]
-  }
-  puts "eco: $clock_buffers clock buffers for slew"
+  views_clock_slew $settings(eco,clock_slew) eco
 }
 
 if {[string match extracted* $parasitics]} {

@@ -83,6 +83,21 @@ with_output_to_variable before_repair {
 # Repair on routed estimates. Cells that move get their routes again in the
 # incremental session.
 global_route -start_incremental
+# Clock pins over settings(grt,clock_slew) on the global routes get a clock
+# buffer, as the ECO stage gives them on extracted wires, so that this
+# stage's timing has the clock that the routed layout will have. In r43 the
+# ECO stage's one clock buffer for slew moved a lockup latch's clock 34 ps
+# earlier after this stage, which then read that latch 28 ps better than
+# extraction. The global routes read those pins' slew 23 to 26% above
+# extraction (r43: 163.8 to 185.6 ps against 132.8 to 146.9 ps), so the
+# bound here is 160 ps: at 130 it took all eight pins of the net in r44, the
+# buffer delayed the whole branch, and one port register ended 45.2 ps from
+# the mean against sign-off's 37.0.
+if {[info exists settings(grt,clock_slew)]} {
+  if {[views_clock_slew $settings(grt,clock_slew) grt]} {
+    estimate_parasitics -global_routing
+  }
+}
 repair_design
 repair_timing -setup -setup_margin $margin(grt)
 unset_dont_use $tech(hold_cells)

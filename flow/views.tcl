@@ -149,3 +149,51 @@ proc views_parasitics {violations} {
   views_constraints
   return "parasitics from the global routes, as the route left $violations violations"
 }
+
+# Clock pins whose slew is over the limit on the present wires get a clock
+# buffer halfway between the net's driver and their mean place, which takes
+# them off the long net, one buffer a net. The tree stage judges slew on
+# estimates, and in r19 it hung the east buffer macros' clock buffers 160 um
+# from their tree net (167 ps at SS). Returns the number of buffers.
+proc views_clock_slew {limit label} {
+  global settings
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[get_property [get_pins $pin_name] slew_max] > $limit} {
+        lappend far $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $far]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] px py
+      incr x $px
+      incr y $py
+    }
+    lassign [$driver getLocation] dx dy
+    set x [expr {($dx + $x / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($dy + $y / [llength $far]) / 2.0 / $dbu}]
+    set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    incr clock_buffers
+    set buffer [insert_buffer -buffer_cell $settings(cts,macro_buffer) -load_pins $pins \
+      -location [list $x $y] -buffer_name clkbuf_${label}_$clock_buffers -net_name clknet_${label}_$clock_buffers]
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    puts [format "%s: %s takes %d clock pins of %s at %.1f %.1f" $label [get_full_name $buffer] [llength $far] [$net getName] $x $y]
+  }
+  puts "$label: $clock_buffers clock buffers for slew"
+  return $clock_buffers
+}

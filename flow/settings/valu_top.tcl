@@ -93,6 +93,10 @@ set settings(grt,clock_min_layer) M4
 set settings(grt,tracks) {M4 0.051 0.048 0.012 0.048}
 set settings(grt,adjustment) {M2 0.5 M3 0.3 M4-M7 0.2}
 set settings(grt,hold_margin) 5
+# clock pin slew past which the global-route stage splits a clock wire, as
+# the ECO stage does (settings(eco,clock_slew)); the global routes read
+# clock pins' slew 23 to 26% above extraction (flow/grt.tcl)
+set settings(grt,clock_slew) 160
 
 # detailed route
 set settings(route,end_iteration) 64
