@@ -391,7 +391,8 @@ more pessimistic than the routed level always passes.
    * - floorplan
      - ``floorplan.endpoints``
      - 75
-     - the floorplan, ideal clocks, no wires
+     - a trial placement of the floorplan, placement estimate, ideal
+       clocks
    * - placement
      - ``place.endpoints``
      - 37
@@ -406,8 +407,8 @@ more pessimistic than the routed level always passes.
      - global route estimate, propagated clocks
 
 The margins are set in ``flow/settings/margins.tcl`` and come from the
-period and the plan's budgets. Without wires the longest path lacks its wire
-delay and the clock its skew, taken as 10% of the core period
+period and the plan's budgets. Before placement the longest path lacks its
+repairs and the clock its skew, taken as 10% of the core period
 (74 ps, rounded to 75). Placed timing must come within 5% of the period
 before routing (37 ps on ``core_clk``), which the placed margin holds to.
 The clock tree stage still lacks the hold buffers and the routes' detours,
@@ -419,9 +420,20 @@ Before the tree the flow's constraints of the top carry the derates' share
 of the tree's latency as setup uncertainty (40 ps on ``core_clk`` and 27 ps
 on ``mem_clk``, ``constraints/valu_top.sdc``), so the stages before the tree
 see the budgets that the routed top will have, on register paths as on port
-paths. They also give every clock gate's clock pin a latency of -50 ps, the
-least that any gate comes ahead of its registers after the tree, and the
-tree stage takes it off before it builds the tree.
+paths. They also give every clock gate's clock pin the lead that the tree
+will give it, 15 ps and 10 ps for each doubling of the registers on its
+output net (51 ps for the configuration gates of 12 registers, 104 ps for
+the dispatch's output gate of 468), and the tree stage takes it off before
+it builds the tree. The data inputs carry one hold buffer's delay (35 ps) on
+their maximum delay, since after the tree most of their paths get one at the
+port. With 50 ps on every gate and no hold buffer, r39's floorplan and
+placement read the dispatch's output gate enable 99.9 and 54.7 ps better
+than extraction (``runs/r47_stage_margins.rst``).
+
+The floorplan stage writes its endpoints after its database, on the wires
+of a trial placement made as the placement stage makes its first one; the
+stage keeps none of it. Timed without wires, r43's top floorplan read a
+sequencer path 83 ps better than extraction.
 
 Each layout stage writes its file with ``write_endpoints`` from
 ``scripts/endpoints.tcl``, one line per endpoint with the slack in ps, the
@@ -445,7 +457,9 @@ endpoint more than 6 ps better.
    * - script
      - call
    * - ``flow/floorplan.tcl``
-     - at the end: ``write_endpoints $build/floorplan.endpoints``
+     - at the end, after ``write_db``, a trial ``global_placement`` and
+       ``estimate_parasitics -placement``:
+       ``write_endpoints $build/floorplan.endpoints``
    * - ``flow/place.tcl``
      - after the last ``estimate_parasitics -placement``:
        ``write_endpoints $build/place.endpoints``

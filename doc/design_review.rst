@@ -437,8 +437,8 @@ runs are named by their plusargs (``tb/README.rst``).
      - The stages before the tree give every gate's clock pin a latency of
        -50 ps, the least lead, which the tree stage takes off again. Left
        on, it hid the gated registers from the tree builder, and they lay
-       491 ps apart (r38). The gate with 468 registers still misses the
-       floorplan and placement margins (open).
+       491 ps apart (r38). The gate with 468 registers still missed the
+       floorplan and placement margins, until row 51.
      - ``make check-margins LEVEL=valu_top`` (r39 to r41)
    * - 50
      - The top's global route rebuilt the logic behind two dispatch inputs
@@ -448,3 +448,44 @@ runs are named by their plusargs (``tb/README.rst``).
      - Input buffers stay at their pins through every repair of the top
        (``settings(keep_port_buffers)``), and the ECO stage adds none.
      - the top's ECO report (r39)
+   * - 51
+     - A clock gate's lead after the tree grows with the tree below it: on
+       r39's layout the configuration gates of 12 registers led the
+       registers' mean by 51 ps, the reduction's output gate of 64 by 81 ps
+       and the dispatch's output gate of 468 by 99 ps, against 50 ps on
+       every gate before the tree. Placement read the dispatch's output gate
+       enable 54.7 ps better than extraction.
+     - minor
+     - Before the tree each gate leads by 15 ps and 10 ps for each doubling
+       of the registers on its output net (``constraints/valu_top.sdc``).
+     - ``make check-margins LEVEL=valu_top`` (r43: placement worst 26.3 ps)
+   * - 52
+     - The data inputs have minimum delays of 0 against the registers' mean
+       arrival, and after the tree most of their paths carry a hold buffer
+       at the port (r39: 429 of op_data's 444 worst paths, 36 ps on average
+       at SS), which no stage before the tree has.
+     - minor
+     - Before the tree the data inputs carry one hold buffer's delay (35 ps)
+       on their maximum delay.
+     - ``make check-margins LEVEL=valu_top`` (r43)
+   * - 53
+     - The floorplan stage timed its endpoints without wires. r43's top
+       floorplan read a sequencer path 83 ps better than extraction, where
+       synthesis, with wires estimated from the area, read it 30 ps worse.
+     - minor
+     - The floorplan stage times its endpoints on a trial placement, made
+       after its database is written, so the layout does not change.
+     - ``make check-margins`` at both levels (r44: top floorplan worst
+       31.1 ps, lane 6.1 ps)
+   * - 54
+     - The ECO stage's clock buffer for slew, put in after global route,
+       moved a lockup latch's clock 34 ps earlier, and global route read
+       that latch 28 ps better than extraction (r43).
+     - minor
+     - The global-route stage gives clock pins over 160 ps of slew on its
+       routes a clock buffer before its repairs, as the ECO stage does over
+       130 ps on extracted wires; the global routes read those pins 23 to
+       26% above extraction. At 130 ps it buffered the whole branch and a
+       port register ended 45.2 ps from the mean (r44).
+     - ``make check-margins LEVEL=valu_top``, sign-off's clocks check
+       (r45)

@@ -15,17 +15,17 @@ valu_lane,wire_length_um,654531
 valu_top,bench_arrays,8
 valu_top,bench_cycles,636
 valu_top,bench_int8_macs_per_cycle,128
-valu_top,cell_area_um2,5948.87
+valu_top,cell_area_um2,6025.93
 valu_top,core_area_um2,23873.9
 valu_top,die_area_um2,103079
 valu_top,excepted_endpoints,7752
 valu_top,exceptions,11
-valu_top,hold_slack_ns,0.005334
+valu_top,hold_slack_ns,0.004847
 valu_top,int8_macs_per_array_cycle,16
 valu_top,max_delays_ns,11.7407
 valu_top,period_ns,0.7407
-valu_top,power_mw,821.996
-valu_top,setup_slack_ns,0.032106
-valu_top,synth_cells,27547
+valu_top,power_mw,822.297
+valu_top,setup_slack_ns,0.042591
+valu_top,synth_cells,28094
 valu_top,timed_endpoints,34352
-valu_top,wire_length_um,468399
+valu_top,wire_length_um,476645
