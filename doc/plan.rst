@@ -315,18 +315,18 @@ Size
 
 ``LANE_ARRAYS`` was set at the first synthesis of both levels (run r01 in
 ``runs/``). With two arrays a lane synthesizes to 59,910 cells and the top
-to 27,567 (r42), so the unit is about 267,000 cells before layout. One
+to 28,114 (r47), so the unit is about 268,000 cells before layout. One
 array a lane would give about 42,000 cells a lane and 200,000 for the unit,
 far from the target, so ``LANE_ARRAYS`` is 2.
 
 The plan first expected the clock trees, repair buffers, taps and tie cells
 to bring the unit to about 315,000 placed instances, and counted no timing
-repair. The release run r42 measures 340,251 placed instances and 360,199
+repair. The release run r47 measures 341,013 placed instances and 361,870
 after the ECO stage, with each lane counted four times (``make
 count-cells``). A lane grows from 59,910 to 78,829 instances, of which
 11,747 are timing buffers, 2,837 hold buffers and 3,438 taps, and the top
-from 27,567 to 44,887, of which 8,444 are timing buffers, 2,666 slew and
-wire-length buffers and 1,798 hold buffers
+from 28,114 to 46,558, of which 8,571 are timing buffers, 3,475 design
+repair buffers (slew, load and wire length) and 1,937 hold buffers
 (``runs/r14_calibration_hold_and_size.rst`` breaks each level down by class
 and traces the buffers to their causes). Every level stays well under the
 110,000 cells that one sign-off run can take.

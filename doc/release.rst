@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 of Grosbeak-VALU is the four-lane SIMD arithmetic unit at
 1.35 GHz on ASAP7, built in two levels: the lane partition ``valu_lane``,
 placed four times, and the top ``valu_top``. It is the layout of the
-release run r42, built from a fresh clone at commit d33474c by one
-``make signoff`` (``runs/r42_early_stages.rst``).
+release run r47, built from a fresh clone at commit 8670d28 by one
+``make signoff`` (``runs/r47_stage_margins.rst``).
 
 Contents
 --------
@@ -42,7 +42,7 @@ every view from the committed files, and ``make handoff`` collects them.
 Figures of the release run
 --------------------------
 
-The release run r42 took 2,290 s on one machine at six threads,
+The release run r47 took 2,494 s on one machine at six threads,
 from an empty ``build/`` to the correlation record, and ended with status
 0. Both levels ended their whole sign-off runs in ``SIGNOFF PASS``
 (``runs/signoff_valu_lane.txt``, ``runs/signoff_valu_top.txt``).
@@ -55,35 +55,35 @@ from an empty ``build/`` to the correlation record, and ended with status
      - ``valu_top``
    * - setup slack, SS (ps)
      - +52.0
-     - +32.1
+     - +42.6
    * - hold slack, FF (ps)
      - +4.8
-     - +5.3
+     - +4.8
    * - port registers from the mean arrival, worst corner (ps, limit 37.0)
      - 20.9
-     - 16.6
+     - 31.1
    * - power (mW, TT, workload run)
      - 172.3
-     - 822.0 with the four lanes
+     - 822.3 with the four lanes
    * - static IR drop, VDD / VSS
      - 0.91% / 0.89%
      - 0.99% / 1.21% with the lanes' power (summed 1.90% / 2.11%)
    * - instances after the ECO stage (``make count-cells``)
      - 78,829
-     - 44,887, the four lane instances among them
+     - 46,558, the four lane instances among them
    * - SLVT share (limit 28%)
      - 24.4%
-     - 12.8%
+     - 8.6%
    * - wire R and C before extraction (within 5%)
      - every layer within 2.4%
-     - every layer within 1.8%
+     - every layer within 2.2%
    * - stage margins
      - every stage within
-     - synthesis, clock tree and global route within; floorplan and
-       placement open
+     - synthesis, floorplan, placement and global route within; the clock
+       tree stage open
 
 The flat timing of the whole unit, with both levels' netlists and
-parasitics, passes in both modes at SS and FF (setup +30.9 ps at SS, hold
+parasitics, passes in both modes at SS and FF (setup +35.9 ps at SS, hold
 +4.9 ps at FF).
 
 The project's own checks on the same build: the routed gate, scan shift of
@@ -116,20 +116,27 @@ Open items
 The items below stand in ``signoff/pending`` with their figures and the
 attempts made.
 
-- Stage margins of the top's floorplan and placement. The floorplan exceeds
-  its margin at one of the 1,000 worst endpoints (99.9 ps against 75) and
-  placement at two (up to 54.7 ps against 37), all at the enables of the
-  dispatch's and the reduction's output clock gates. After the tree a
-  gate's clock comes 55 to 177 ps ahead of its registers (r37), and the
-  stages before the tree allow every gate 50 ps. Synthesis, the clock tree and global
-  route of the top, and every stage of the lane, are within their margins.
+- Stage margin of the top's clock tree stage. The tree stage exceeds its
+  margin at one of the 1,000 worst endpoints, ``u_reduce.half_data[20]``
+  (41.8 ps against 30). The global-route stage's design repair buffers nets
+  that its routes find long or into or over the lanes, which the tree
+  stage's placement estimates do not show, and two such buffers cost this
+  path 42 ps after the tree stage. Without that repair every stage was
+  within its margin, but the top's M2 capacitance moved by up to 11%
+  between layouts and no wire calibration held (r48 to r50). Every other
+  stage of the top, and every stage of the lane, is within its margin.
 
 Weaknesses that pass:
 
+- The top's port register ``spine_rd_reg_b[3][4]`` is 31.1 ps from the
+  mean clock arrival at SS, against the limit of 37.0 ps. The tree stage
+  left it 47.9 ps from the mean on its estimates, and in r44 and r46, whose
+  later stages moved the clock, it ended over the limit.
 - The top's extracted wire capacitance moves from one layout to the next,
   and the calibration read M2 between -3.1% and +3.9% of extraction over
   r36 to r41. A change of the top can therefore leave a layer undecided
-  against the fit error, as in r40 and r41.
+  against the fit error, as in r40 and r41; the layout of r47 has every
+  layer within its bound.
 - The top's mutant survivor 24 (a register-file read enable stuck at 1)
   survives sign-off's bench, which cannot take the read assertion that
   catches it in the project's own bench runs (``tb/README.rst``).

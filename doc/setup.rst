@@ -110,7 +110,7 @@ level to the cap. A cell is swapped only where its paths keep 65 ps of setup
 slack (``settings(eco,vt_margin)``). The swap comes after global route, the
 last stage that the stage margins judge, and with 30 ps it took lane paths
 that global route had at 83 ps down to 33 ps, past the clock tree and
-placement margins (r16). With 65 ps the lane's SLVT share ends at 24.4% (r42).
+placement margins (r16). With 65 ps the lane's SLVT share ends at 24.4% (r47).
 
 Routing layers
 --------------
@@ -231,7 +231,11 @@ M7 (``runs/r28_release.rst``), and last on r26 pooled with r25
 (``make fit-rc RUN=r26 FIT_WITH=...``), since the top's extracted M7
 capacitance moved between 0.1544 and 0.1587 fF/um from one layout to the
 next (``runs/r36_margins.rst``). The release run routes the top with the
-pooled figures.
+pooled figures. Fits on r48 and on r48 pooled with r49, layouts of the top
+without the global-route stage's design repair, were not kept: there the
+top's extracted M2 capacitance moved by up to 11% from one layout to the
+next, and neither fit held the next layout within 5%
+(``runs/r47_stage_margins.rst``).
 Resistance agrees with the base within 0.1% on every layer. The lane's
 capacitance is 15 to 28% above the base on every layer, and the top's, on
 its sparser wiring, is below the lane's on every layer.

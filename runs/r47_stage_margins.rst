@@ -1,5 +1,5 @@
-r43 to r47: the top's stage margins
-===================================
+r43 to r50: the top's stage margins and the release run r47
+===========================================================
 
 After the release run r42 both levels signed off, and the one open item was
 the top's stage margin at two stages: the floorplan exceeded the extracted
@@ -164,3 +164,113 @@ On the placement's estimates these nets meet every limit. Design repair on r45's
 placement's estimates, changed nothing, and repairing on a first global
 route inside the tree stage (r46) moved the excess to 13 other endpoints.
 The item stays in ``signoff/pending``.
+
+The release run r47
+-------------------
+
+r47 rebuilt both levels from a fresh clone at commit 8670d28, with
+``make signoff RUN=r47`` as one command. It took 2,494 s and exited with
+status 0. The lane's layout equals r36's and the top's equals r45's (the
+same DEF checksums). Both levels ended their whole sign-off runs at the
+release bars in ``SIGNOFF PASS``, the top's record check within 2% of
+``runs/signoff.csv`` (written by the record run of r45):
+
+.. code-block:: text
+
+   SIGNOFF PASS valu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS valu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS margin valu_top floorplan: worst 29.5 ps over the extracted (76.7 against 47.2) at u_dispatch.g_config[3].value[8]$_SDFF_PP1_/D, mean -86.7, margin 75 ps, 0 of 1000 endpoints outside
+   PASS margin valu_top place: worst 27.1 ps over the extracted (80.0 against 52.9) at u_reduce.u_out_gate.u_icg/ENA, mean -56.7, margin 37 ps, 0 of 1000 endpoints outside
+   OPEN margin valu_top cts: worst 41.8 ps over the extracted (103.3 against 61.5) at u_reduce.half_data[20]$_DFFE_PP_/D, mean -16.1, margin 30 ps, 1 of 1000 endpoints outside, listed as check_margins_valu_top_cts
+   check_margins valu_top: 4 pass, 0 fail, 1 open
+   check_rc valu_top: 12 pass, 0 fail, 0 open
+   PASS flat func slow core_clk setup: WNS 35.9 ps at u_dispatch.d_overlap[2]$_DFF_P_/D, parasitics of build/signoff
+   PASS flat func fast core_clk hold: WNS 4.9 ps at u_lane_1/gen_array[1].u_array.wide3[186]$_DFF_P_/SI, parasitics of build/signoff
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - r42
+     - r47
+   * - setup at SS / hold at FF (ps)
+     - +32.1 / +5.3
+     - +42.6 / +4.8
+   * - port registers from the mean, worst corner (ps, limit 37.0)
+     - 16.6 (FF)
+     - 31.1 (SS, ``spine_rd_reg_b[3][4]``)
+   * - clock transition at TT (ps)
+     - 32.0
+     - 32.6
+   * - flat timing, setup at SS / hold at FF (ps)
+     - +30.9 / +4.9
+     - +35.9 / +4.9
+   * - cells after synthesis
+     - 27,547
+     - 28,094
+   * - instances after the ECO stage
+     - 44,887
+     - 46,558
+   * - SLVT share
+     - 12.8%
+     - 8.6%
+   * - power (mW)
+     - 822.0
+     - 822.3
+
+The lane's figures equal r42's. Every other own check passed on the same
+build: the routed gate, scan shift (8 lane and 18 top chains), the
+four-state reset, the SLVT share, the summed IR drop (1.90% of VDD and 2.11%
+of VSS), equivalence of each level's last netlist with its RTL, the hand-off
+manifest, the abstract and the timing model. ``doc/correlation.rst`` is
+generated from r47.
+
+The port register ``spine_rd_reg_b[3][4]`` is the top's weak point on the
+clock: the tree stage's port register balance left it 47.9 ps from the mean
+on its estimates (r43's tree, which r45 shares), sign-off reads it 31.1 ps
+from the mean at SS, and in r44 and r46, whose later stages moved the
+clock, it ended 45.2 and 54.0 ps from the mean.
+
+After the release run: the global-route stage without design repair (r48 to r50)
+--------------------------------------------------------------------------------
+
+On r45's tree database, timed on the global routes, the top's worst setup
+slack is +16.6 ps and ``u_reduce.half_data[20]`` has 95.2 ps. The
+global-route stage's design repair takes them to -146.1 and 45.2 ps, which
+its timing repair brings back only to its 20 ps margin. r48 left the design
+repair out at the top (the lane kept it): the ECO stage's design repair on
+extracted wires then buffered 8 nets, every stage came within its margin
+(the tree stage at 11.8 ps), and sign-off's slack, electrical and clocks
+items passed (setup +52.6 ps, hold +5.4 ps), with 41,538 cells at the top
+against r45's 44,604. But the top's extracted capacitance left the
+calibration: M2 +5.8%, M7 +7.7% and M3 undecided. Fitted again on r48
+(r49), every stage stayed within its margin (the tree stage at 26.7 ps), but
+M2 read -8.7%; pooled over r48 and r49 (r50), M2 read +8.1% and M3 -5.6%.
+Without the design repair the top's extracted M2 capacitance moved by up to
+11% from one layout to the next (0.1920 to 0.2140 fF/um over r48 to r50),
+against a bound of 5% with twice the fit error, so no calibration held. r47's layout, with the design repair,
+stays the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - r48
+     - r49
+     - r50
+   * - calibration
+     - r26 with r25 (as r45)
+     - r48
+     - r48 with r49
+   * - stage margins over
+     - none (tree stage 11.8 ps)
+     - none (tree stage 26.7 ps)
+     - not run
+   * - R and C, M2 to M7
+     - M2 +5.8%, M7 +7.7%, M3 undecided
+     - M2 -8.7%, M3 undecided
+     - M2 +8.1%, M3 -5.6%, M7 undecided
+   * - setup / hold, sign-off (ps)
+     - +52.6 / +5.4
+     - +44.6 / +5.4
+     - not run

@@ -14,16 +14,16 @@ partition `valu_lane`, hardened once and placed four times, and the top
 
 ![valu_top after routing](runs/valu_top_final.png)
 
-**Status: release 1.0** (`doc/release.rst`). In the release run r42,
-built from a fresh clone at commit d33474c by one `make signoff`, both
+**Status: release 1.0** (`doc/release.rst`). In the release run r47,
+built from a fresh clone at commit 8670d28 by one `make signoff`, both
 levels end their whole sign-off runs, in both modes and at the release bars,
 in `SIGNOFF PASS`. The flat timing of the whole unit passes in both modes at
 the slow and fast corners, and every layer's wire figures of both levels lie
 within 5% of extraction. One target of the specification stays open at the
-top, and `make signoff` reports it as open: the stage margins of the
-floorplan and placement miss at one and two endpoints, all at clock gate
-enables (see Open items). The lane, and the top's synthesis, clock tree and
-global route stages, meet their margins.
+top, and `make signoff` reports it as open: the clock tree stage's margin
+misses at one of the 1,000 worst endpoints, 41.8 ps against 30 (see Open
+items). Every stage of the lane, and the top's synthesis, floorplan,
+placement and global route stages, meet their margins.
 
 The RTL is frozen as of commit 3180ec2 (`doc/plan.rst`, "RTL freeze"). From
 there an RTL change needs a reason from a report, a review finding or a
@@ -38,34 +38,34 @@ in `doc/setup.rst`, and the correlation record of the release run in
 
 ## Targets
 
-Figures come from the release run r42 (`runs/r42_early_stages.rst`): the
+Figures come from the release run r47 (`runs/r47_stage_margins.rst`): the
 whole sign-off run of each level and the project's own checks on that build,
-from a fresh clone at commit d33474c. The lane has the layout of r33 and the
-top that of r39; their record runs wrote `runs/signoff.csv`.
+from a fresh clone at commit 8670d28. The lane has the layout of r33 and the
+top that of r45; their record runs wrote `runs/signoff.csv`.
 
-| target | specification | measured (r42) |
+| target | specification | measured (r47) |
 |---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C | lane: setup +52.0 ps (SS), hold +4.8 ps (FF); top: setup +32.1 ps (SS), hold +5.3 ps (FF) |
+| core clock | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C | lane: setup +52.0 ps (SS), hold +4.8 ps (FF); top: setup +42.6 ps (SS), hold +4.8 ps (FF) |
 | memory clock | 1.0 GHz | top: in the slack above, no miss |
-| port registers | within 5% of the period (37 ps) of the mean clock arrival | lane 20.9 ps; top 16.6 ps (FF, 12.5 ps at SS) |
+| port registers | within 5% of the period (37 ps) of the mean clock arrival | lane 20.9 ps; top 31.1 ps (SS, 16.2 ps at FF) |
 | int8 MACs per array and cycle | at least 16 | 16 (128 a cycle on 8 arrays over a steady window), bench `test=workload` in sign-off |
 | int8 multiply, issue to write-back | at most 8 cycles | 7 (at most 13 from acceptance to completion, asserted), bench `test=latency` |
 | FP32, issue to write-back | at most 12 cycles | 11 (at most 20 from acceptance to completion, asserted), bench `test=latency` |
-| size | about 315,000 instances, 80 macros | 340,251 placed, 360,199 after the ECO stage (taps in, fill out): 78,829 in each lane and 44,887 at the top (the 4 lanes among them); 80 register files (`make count-cells`) |
-| cells per level | under about 110,000 | synthesis: lane 59,894, top 27,547 (`LANE_ARRAYS` = 2) |
+| size | about 315,000 instances, 80 macros | 341,013 placed, 361,870 after the ECO stage (taps in, fill out): 78,829 in each lane and 46,558 at the top (the 4 lanes among them); 80 register files (`make count-cells`) |
+| cells per level | under about 110,000 | synthesis: lane 59,894, top 28,094 (`LANE_ARRAYS` = 2) |
 | partition utilization at start | 66% | 65.8% (`check-floorplan`) |
 | lane and die outline | at most 19,200 and 103,100 um2 | lane 127.872 x 150.120 um (19,196 um2), die 260.064 x 396.360 um (103,079 um2) |
 | channel between lanes | at most 8 um | 4.32 um (`check-floorplan`) |
-| SLVT share per level | at most 28% | lane 24.4%, top 12.8% (`check-slvt`) |
+| SLVT share per level | at most 28% | lane 24.4%, top 8.6% (`check-slvt`) |
 | static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.91% of VDD and 0.89% of VSS; top 0.99% of VDD and 1.21% of VSS with the lanes' power; summed 1.90% and 2.11% (`check-ir-sum`) |
 | coverage | 90% of lines and branches | lane 98.2% and 97.3%, top 98.9% and 98.2% |
-| pre-extraction R and C | within 5% of extraction, M2 to each level's top layer | lane within 2.4% on every layer; top R within 0.1% and C within 1.8% on every layer, each with twice its fit error inside 5% (`check-rc`) |
-| stage margins | each stage within its margin on the 1,000 worst setup endpoints | lane: every stage within its margin; top: synthesis (12.2 ps against 75), clock tree (28.4 against 30) and global route (12.9 against 20) within, open: floorplan 99.9 against 75 (1 endpoint), placement 54.7 against 37 (2) (`check-margins`, open) |
+| pre-extraction R and C | within 5% of extraction, M2 to each level's top layer | lane within 2.4% on every layer; top R within 0.1% and C within 2.2% on every layer, each with twice its fit error inside 5% (`check-rc`) |
+| stage margins | each stage within its margin on the 1,000 worst setup endpoints | lane: every stage within its margin; top: synthesis (5.6 ps against 75), floorplan (29.5 against 75), placement (27.1 against 37) and global route (5.7 against 20) within, open: clock tree 41.8 against 30 (1 endpoint) (`check-margins`, open) |
 | routing | no router violation | 0 at both levels |
 | equivalence | last netlist equal to the RTL | both levels (own check and sign-off's `equiv`) |
 | scan | chains stitched, shift simulation of the routed netlist | 8 lane and 18 top chains shift (`check-scan`) |
-| flat timing | the unit timed flat with both levels' parasitics | both modes pass at SS and FF: setup +30.9 ps (SS), hold +4.9 ps (FF) (`check-flat-timing`) |
-| power | (no limit) | lane 172.3 mW; top 822.0 mW with its four lanes |
+| flat timing | the unit timed flat with both levels' parasitics | both modes pass at SS and FF: setup +35.9 ps (SS), hold +4.9 ps (FF) (`check-flat-timing`) |
+| power | (no limit) | lane 172.3 mW; top 822.3 mW with its four lanes |
 
 ## Building and testing
 
@@ -112,20 +112,25 @@ runs are listed in `tools/README.rst`.
 Every miss of sign-off and of the project's own checks stands in
 `signoff/pending` with its figure, cause and the attempts made:
 
-- **Stage margins of the top's floorplan and placement**
-  (`check_margins_valu_top_floorplan`, `check_margins_valu_top_place`). The
-  floorplan exceeds its margin at one of the 1,000 worst endpoints (99.9 ps
-  against 75) and placement at two (up to 54.7 ps against 37), all at the
-  enables of the dispatch's and the reduction's output clock gates. After
-  the tree a gate's clock comes 55 to 177 ps ahead of its registers, and
-  the stages before the tree give every gate 50 ps. Larger leads for the
-  large gates moved the misses to other paths (`runs/r42_early_stages.rst`).
-  The margins were kept as derived in `doc/checks.rst`.
+- **Stage margin of the top's clock tree stage**
+  (`check_margins_valu_top_cts`). The tree stage exceeds its margin at one
+  of the 1,000 worst endpoints, `u_reduce.half_data[20]`, 41.8 ps against
+  30. On its routes the global-route stage's design repair buffers nets that
+  it finds long or into or over the lanes (3,387 buffers in r45), which the
+  tree stage's placement estimates do not show, and two of those buffers
+  cost this path 42 ps after the tree stage. Leaving that repair out at the
+  top put every stage within its margin, but the top's extracted M2
+  capacitance then moved by up to 11% from one layout to the next, and no
+  wire calibration held (r48 to r50, `runs/r47_stage_margins.rst`). The
+  margins were kept as derived in `doc/checks.rst`.
 
-The top's extracted wire capacitance moves from one layout to the next, and
-the calibration read M2 between -3.1% and +3.9% of extraction over r36 to
-r41. Any change of the top can therefore leave a layer undecided against
-the fit error. The layout of r42 has every layer within its bound. The top's mutant survivor 24 (a register-file read
+Weaknesses that pass: the top's port register `spine_rd_reg_b[3][4]` is
+31.1 ps from the mean at SS against the limit of 37.0; in r44 and r46, whose
+later stages moved the clock, it ended over the limit. The top's extracted
+wire capacitance moves from one layout to the next (M2 between -3.1% and
++3.9% of extraction over r36 to r41), so any change of the top can leave a
+layer undecided against the fit error; the layout of r47 has every layer
+within its bound. The top's mutant survivor 24 (a register-file read
 enable stuck at 1) is a known weakness of sign-off's bench, which cannot
 take the read assertion that catches it in the project's own bench runs
 (`tb/README.rst`). The known limitations of the release are in
