@@ -839,7 +839,7 @@ design. These are known limits of the kit and the method, not misses:
 - Equivalence was proven with ``scan_en``, ``scan_mode`` and the lanes' scan
   inputs at 0, and capture in test mode is not timed.
 
-The table holds the row of ``signoff/pending``. The stage margins compare
+The table holds the rows of ``signoff/pending``. The stage margins compare
 the timing that each stage of the flow works with against sign-off's
 extraction, so they bear on the flow and not on the delivered layout. Every
 stage of the lane, and the top's synthesis, floorplan, placement and global
@@ -867,4 +867,10 @@ compares the flow's wire calibration with extraction layer by layer
      - the clock tree stage exceeds the extracted slack by more than 30 ps at
        1 of its 1,000 worst endpoints, 41.8 ps at
        ``u_reduce.half_data[20]`` (103.3 ps against 61.5 ps)
+     - r47
+   * - ``flow_valu_top_place_setup_core_clk``
+     - placed timing on the placement's estimates misses zero by 12.1 ps at
+       21 endpoints of the reduction, within the specification's bound of
+       about 5% of the period (37 ps) but short of the project's own check;
+       the delivered layout meets setup by 42.6 ps at SS
      - r47

@@ -126,6 +126,16 @@ attempts made.
   between layouts and no wire calibration held (r48 to r50). Every other
   stage of the top, and every stage of the lane, is within its margin.
 
+- Placed timing of the top. On the placement's estimates the top misses
+  zero by 12.1 ps at 21 endpoints of the reduction, within the
+  specification's bound for placed timing (about 5% of the period, 37 ps)
+  but short of the project's own check (``make ci``), which holds placement
+  to zero. It came with the gates' leads and the data inputs' hold buffer
+  before the tree (r43); r39 placed at +27.3 ps. With ideal clocks a gate's
+  latency also reaches the registers behind it, so before the tree the
+  dispatch's output gate's 468 registers are timed 103.7 ps early. This is
+  not yet corrected.
+
 Weaknesses that pass:
 
 - The top's port register ``spine_rd_reg_b[3][4]`` is 31.1 ps from the

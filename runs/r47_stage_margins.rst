@@ -165,6 +165,24 @@ placement's estimates, changed nothing, and repairing on a first global
 route inside the tree stage (r46) moved the excess to 13 other endpoints.
 The item stays in ``signoff/pending``.
 
+Placed timing
+-------------
+
+The project's check of placed timing (``scripts/check_flow.py``, run by
+``make ci`` and not by ``make signoff``) reads the top's ``4_place.rpt`` of
+r43 to r47 at -12.1 ps on ``core_clk`` (21 endpoints, from
+``u_reduce.half_data[82]`` to ``u_reduce.entry_data[3][62]``), where r39
+placed at +27.3 ps. Placement's setup repair stops at -28.6 ps inside its
+rounds, at ``st_valid``. The miss is within the specification's bound for
+placed timing (about 5% of the period, 37 ps) and stands in
+``signoff/pending``. A probe on r47's placement found that with ideal
+clocks the latency set on a gate's clock pin reaches the registers behind
+it: before the tree the dispatch's output gate's 468 registers launch and
+capture 103.7 ps early. Set to 0 at the gates' outputs, they stay at the
+edge, and placement then reads -91.9 ps at that gate's enable, from
+registers behind the same gate. No placement has been rebuilt with that
+correction.
+
 The release run r47
 -------------------
 

@@ -22,7 +22,8 @@ the slow and fast corners, and every layer's wire figures of both levels lie
 within 5% of extraction. One target of the specification stays open at the
 top, and `make signoff` reports it as open: the clock tree stage's margin
 misses at one of the 1,000 worst endpoints, 41.8 ps against 30 (see Open
-items). Every stage of the lane, and the top's synthesis, floorplan,
+items). The top's placed timing misses the project's own zero bound by
+12.1 ps, within the specification's 5% of the period (open in `make ci`). Every stage of the lane, and the top's synthesis, floorplan,
 placement and global route stages, meet their margins.
 
 The RTL is frozen as of commit 3180ec2 (`doc/plan.rst`, "RTL freeze"). From
@@ -123,6 +124,17 @@ Every miss of sign-off and of the project's own checks stands in
   capacitance then moved by up to 11% from one layout to the next, and no
   wire calibration held (r48 to r50, `runs/r47_stage_margins.rst`). The
   margins were kept as derived in `doc/checks.rst`.
+
+- **Placed timing of the top** (`flow_valu_top_place_setup_core_clk`).
+  On the placement's estimates the top misses zero by 12.1 ps at 21
+  endpoints of the reduction, within the requirements' bound for placed
+  timing (about 5% of the period, 37 ps) but short of the project's own
+  check, which holds placement to zero. Since the constraints before the
+  tree carry the gates' leads and the data inputs' hold buffer (r43 on),
+  placement's repair stops short; r39 placed at +27.3 ps. The tree stage and
+  sign-off meet setup. Also found: with ideal clocks a gate's latency
+  reaches the registers behind it, so before the tree the dispatch's output
+  gate's 468 registers are timed 103.7 ps early; this is not yet corrected.
 
 Weaknesses that pass: the top's port register `spine_rd_reg_b[3][4]` is
 31.1 ps from the mean at SS against the limit of 37.0; in r44 and r46, whose
