@@ -4,6 +4,8 @@
 // the sequencer holds until it has issued the whole operation. Configuration
 // packets are applied at the front and never reach the sequencer; restart
 // packets go down like operations so that they meet issue in stream order.
+// Each restart also carries whether a memory reset came after it was taken,
+// since it answers only the resets before that.
 module valu_dispatch
   import valu_pkg::*;
 (
@@ -16,9 +18,12 @@ module valu_dispatch
   output logic        op_ready,
 
   input  logic        take,
+  input  logic        mem_in_reset,
 
   output logic        d_valid,
   output logic        d_restart,
+  output logic        d_restart_aged,
+  output logic        d_restart_stale,
   output logic [1:0]  d_thread,
   output logic        d_single,
   output logic        d_multi,
@@ -82,6 +87,46 @@ module valu_dispatch
       skid_data <= op_data[63:30];
     end
   end
+
+  // Age of the words in the skid and output registers, in core edges since
+  // they were taken, up to 2, and whether a memory reset came after that. A
+  // memory reset that fell before the edge that took a word reaches
+  // mem_in_reset at the second edge after it at the latest, and a later one
+  // from the third on. So a reset first seen while a word is two edges old
+  // came after the word, and a restart issues only from one edge old on, once
+  // every reset before it can be seen.
+  logic       reset_seen_q;
+  logic       reset_new;
+  logic [1:0] skid_age;
+  logic       skid_stale;
+  logic [1:0] out_age;
+  logic       out_stale;
+
+  assign reset_new = mem_in_reset & ~reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    reset_seen_q <= mem_in_reset;
+    if (!skid_valid) begin
+      skid_age <= 2'd0;
+      skid_stale <= 1'b0;
+    end else begin
+      skid_age <= (skid_age == 2'd2) ? 2'd2 : skid_age + 2'd1;
+      skid_stale <= skid_stale | (reset_new & (skid_age == 2'd2));
+    end
+    if (!out_free) begin
+      out_age <= (out_age == 2'd2) ? 2'd2 : out_age + 2'd1;
+      out_stale <= out_stale | (reset_new & (out_age == 2'd2));
+    end else if (skid_valid) begin
+      out_age <= (skid_age == 2'd2) ? 2'd2 : skid_age + 2'd1;
+      out_stale <= skid_stale | (reset_new & (skid_age == 2'd2));
+    end else begin
+      out_age <= 2'd0;
+      out_stale <= 1'b0;
+    end
+  end
+
+  assign d_restart_aged = out_age != 2'd0;
+  assign d_restart_stale = out_stale;
 
   // per-thread configuration, with the element width kept one-hot beside it
   logic [1:0]  thread;

@@ -151,6 +151,15 @@ module valu_load_buffer
     end
   end
 
+  // The reset's assertion reaches the clears above at any point of the clock,
+  // so they may take it on different edges, or go metastable, for one edge.
+  // The same level holds off every macro write from the first edge at which
+  // the reset is asserted, and the core domain acts on no pointer change of
+  // that edge before mem_in_reset.
+  logic write_enable;
+
+  assign write_enable = in_valid & mem_rst_n;
+
   // line storage
   for (genvar i = 0; i < 8; i++) begin : g_ram
     valu_buffer_ram u_ram (
@@ -159,7 +168,7 @@ module valu_load_buffer
       .raddr_in(read_ptr[5:0]),
       .rdata_out(read_data[64*i +: 64]),
       .wclk(mem_clk),
-      .wen_in(in_valid),
+      .wen_in(write_enable),
       .waddr_in(write_ptr[5:0]),
       .wdata_in(in_data[64*i +: 64]),
       .wmask_in({64{1'b1}})

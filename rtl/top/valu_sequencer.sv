@@ -15,6 +15,8 @@ module valu_sequencer
   // dispatch output register
   input  logic        d_valid,
   input  logic        d_restart,
+  input  logic        d_restart_aged,
+  input  logic        d_restart_stale,
   input  logic [1:0]  d_thread,
   input  logic        d_single,
   input  logic        d_multi,
@@ -419,8 +421,13 @@ module valu_sequencer
   assign abort_now = abort_q | mem_in_reset;
   assign starting = d_valid & ~in_op;
 
-  // A restart in the abort state waits until both buffers have been emptied.
-  assign go_restart = starting & d_restart & ~mem_in_reset & (buffers_empty | ~abort_q);
+  // A restart ends the abort state only if no memory reset came after it was
+  // taken, and then waits until every earlier reset is seen and over and both
+  // buffers have been emptied. One that a later reset has overtaken passes
+  // without effect.
+  assign go_restart = starting & d_restart
+                    & (d_restart_stale
+                       | (d_restart_aged & ~mem_in_reset & (buffers_empty | ~abort_q)));
   assign overlap = {d_overlap, 1'b0};
   assign illegal = d_illegal | overlap[d_group];
   assign go_drop = starting & cq_room & (illegal | ((d_load | d_store) & abort_now));
@@ -646,7 +653,7 @@ module valu_sequencer
       abort_q <= 1'b1;
       red_credit <= 3'd4;
     end else begin
-      abort_q <= (abort_q & ~go_restart) | mem_in_reset;
+      abort_q <= (abort_q & ~(go_restart & ~d_restart_stale)) | mem_in_reset;
       red_credit <= (fire & d_red) ? credit_back - 3'd1 : credit_back;
     end
   end

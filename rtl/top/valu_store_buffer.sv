@@ -62,8 +62,12 @@ module valu_store_buffer
     .q(read_gray_sync)
   );
 
-  // lines arriving while the memory side is in reset are dropped
-  assign write_en = line_valid & ~mem_in_reset;
+  // Lines arriving while the memory side is in reset are dropped. A core
+  // reset's assertion reaches the clears below and the store delay line at
+  // any point of the clock, and they may take it on different edges. The same
+  // level holds off the write from the first edge at which the reset is
+  // asserted.
+  assign write_en = line_valid & ~mem_in_reset & core_rst_n;
 
   always_ff @(posedge core_clk) begin
     read_seen <= from_gray(read_gray_sync);

@@ -125,6 +125,8 @@ module valu_top
   logic       take;
   logic       d_valid;
   logic       d_restart;
+  logic       d_restart_aged;
+  logic       d_restart_stale;
   logic [1:0] d_thread;
   logic       d_single;
   logic       d_multi;
@@ -165,8 +167,11 @@ module valu_top
     .op_data(op_data),
     .op_ready(op_ready_q),
     .take(take),
+    .mem_in_reset(mem_in_reset),
     .d_valid(d_valid),
     .d_restart(d_restart),
+    .d_restart_aged(d_restart_aged),
+    .d_restart_stale(d_restart_stale),
     .d_thread(d_thread),
     .d_single(d_single),
     .d_multi(d_multi),
@@ -245,6 +250,8 @@ module valu_top
     .rst_n(core_reset_n),
     .d_valid(d_valid),
     .d_restart(d_restart),
+    .d_restart_aged(d_restart_aged),
+    .d_restart_stale(d_restart_stale),
     .d_thread(d_thread),
     .d_single(d_single),
     .d_multi(d_multi),
