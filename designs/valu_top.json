@@ -77,7 +77,10 @@
       "+test=powerup",
       "+test=buffers",
       "+test=red_stall",
-      "+test=reservations"
+      "+test=reservations",
+      "+test=restart_order",
+      "+test=restart_edge",
+      "+test=reset_writes"
     ]
   },
   "spec": "doc/interface.rst",

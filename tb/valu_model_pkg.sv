@@ -785,9 +785,10 @@ package valu_model_pkg;
       int thread;
       thread = word_thread(word);
       if (word[OP_CLASS_BIT]) begin
-        if (word[CFG_RESTART_BIT])
+        if (word[CFG_RESTART_BIT]) begin
           abort_stream = 1'b0;
-        else
+          window_until = -1;
+        end else
           cfg[thread] = word_cfg(word);
         return;
       end
@@ -883,7 +884,11 @@ package valu_model_pkg;
     endfunction
 
     // Start of a reset. A memory reset alone lets LOADs and STOREs in flight,
-    // and those accepted in the next few cycles, complete with 0 or 1.
+    // and those accepted in the next few cycles, complete with 0 or 1. A
+    // restart taken at a later core edge closes that window. The unit counts
+    // a reset for a restart when it fell at least 330 ps before the edge that
+    // took the restart, and a reset that a restart can follow within the
+    // window falls at most 185 ps after a core edge.
     function void reset_start(bit core, bit mem);
       reset_count++;
       abort_stream = 1'b1;

@@ -36,3 +36,4 @@ models/fakeregfile_64x64.v
 tb/valu_model_pkg.sv
 tb/valu_top_tb.sv
 tb/valu_lane_reads.sv
+tb/valu_buffer_writes.sv

@@ -180,6 +180,8 @@ class valu_top_stimulus;
     return line;
   endfunction
 
+  // The L2 sends lines only for a LOAD sent after the last restart, and a
+  // reset drops every line not yet transferred (reset_fall).
   function void load_lines_to(int thread, int vd, line_t line0, line_t line1);
     if (!gen_abort) begin
       l2_queue.push_back(line0);
@@ -753,6 +755,12 @@ module valu_top_tb;
   task automatic reset_assert(bit core, bit mem);
     @(posedge core_clk);
     #(2.0 * core_drive_delay);
+    reset_fall(core, mem);
+  endtask
+
+  // The model counts a restart taken at the next core edge for this reset,
+  // which the unit does only if the reset fell at least 330 ps before it.
+  task automatic reset_fall(bit core, bit mem);
     if (core) begin
       hold_ops = 1'b1;
       op_valid = 1'b0;
@@ -831,9 +839,22 @@ module valu_top_tb;
       @(posedge core_clk);
   endtask
 
+  function automatic bit busy();
+    return stim.op_queue.size() > 0 || op_valid || model.pending.size() > 0;
+  endfunction
+
   task automatic wait_idle();
-    while (stim.op_queue.size() > 0 || op_valid || model.pending.size() > 0)
+    while (busy())
       @(posedge core_clk);
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_idle_within(int limit, output bit idle);
+    int start;
+    start = core_edge;
+    while (busy() && core_edge - start < limit)
+      @(posedge core_clk);
+    idle = !busy();
     wait_cycles(4);
   endtask
 
@@ -858,16 +879,21 @@ module valu_top_tb;
     end
   end
 
-  task automatic finish_run();
+  // store lines and reduction results still on their way out
+  task automatic wait_streams();
     int start;
+    start = core_edge;
+    while (!model.streams_empty() && core_edge - start < 400)
+      @(posedge core_clk);
+  endtask
+
+  task automatic finish_run();
     red_stall = 1'b0;
     st_stall = 1'b0;
     red_ready_pct = 100;
     st_ready_pct = 100;
     wait_idle();
-    start = core_edge;
-    while (!model.streams_empty() && core_edge - start < 400)
-      @(posedge core_clk);
+    wait_streams();
     wait_cycles(20);
     model.final_checks();
     $display("test %s: %0d completions (%0d aborted, %0d illegal), %0d store lines checked, %0d dropped at resets, %0d reductions checked, %0d unchecked results",
@@ -1642,6 +1668,192 @@ module valu_top_tb;
              longest, idle_latency);
   endtask
 
+  // A restart answers only the memory resets before it. Restart P0 waits in
+  // dispatch behind a fifth RED that the full reduction queue holds at issue,
+  // and a second memory reset R1 comes before it issues. P0 must then pass
+  // without effect, so the LOAD and the STORE of v8 behind it abort, and the
+  // LOAD after the next restart P1 takes the lines that the L2 sends after
+  // P1. In the second round these carry the data that the aborted LOAD had
+  // asked for, so only the statuses and v8 tell the two outcomes apart.
+  task automatic test_restart_order();
+    line_t lines_a [2];
+    line_t lines_b [2];
+    int waited;
+    bit idle;
+    int timeouts;
+    timeouts = 0;
+    power_up(12, 12);
+    for (int round = 0; round < 2; round++) begin
+      restart(0);
+      stim.send_cfg(0, EW_16, 1'b0, 2'd0, 1'b0, RED_SUM);
+      for (int r = 0; r < 10; r++)
+        stim.load_random(0, r);
+      wait_idle();
+
+      // R0, then five REDs against red_ready low, P0, LOAD A and STORE A
+      reset_assert(1'b0, 1'b1);
+      repeat (9) @(posedge mem_clk);
+      reset_release(1'b0, 1'b1);
+      repeat (4) @(posedge mem_clk);
+      red_stall = 1'b1;
+      for (int n = 0; n < 5; n++)
+        stim.send_op(0, OPC_RED, 0, n, 0);
+      stim.send_restart(0);
+      lines_a[0] = stim.rand_line();
+      lines_a[1] = stim.rand_line();
+      stim.load_lines_to(0, 8, lines_a[0], lines_a[1]);
+      stim.store(0, 8);
+      waited = 0;
+      while (!(op_valid && word_opcode(op_data) == OPC_LOAD && smp_op_ready === 1'b0)
+             && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited == 100)
+        model.fail("op_ready did not fall with the LOAD behind the restart at the port");
+      wait_cycles(round == 0 ? 30 : 60);
+
+      // R1 drops the lines of LOAD A at the L2
+      reset_assert(1'b0, 1'b1);
+      repeat (9) @(posedge mem_clk);
+      reset_release(1'b0, 1'b1);
+
+      // P1, LOAD B and STORE B, then red_ready high
+      stim.send_restart(0);
+      if (round == 0) begin
+        lines_b[0] = stim.rand_line();
+        lines_b[1] = stim.rand_line();
+      end else begin
+        lines_b = lines_a;
+      end
+      stim.load_lines_to(0, 9, lines_b[0], lines_b[1]);
+      stim.store(0, 9);
+      wait_cycles(20);
+      red_stall = 1'b0;
+
+      // A unit that ends the abort state at P0 hands B's lines to LOAD A and
+      // leaves LOAD B waiting at issue, so a bounded wait ends the round with
+      // a reset of both domains.
+      wait_idle_within(400, idle);
+      if (!idle) begin
+        timeouts++;
+        model.fail($sformatf("%0d operations still pending 400 cycles after red_ready rose",
+                             model.pending.size()));
+        reset_assert(1'b1, 1'b1);
+        wait_cycles(12);
+        reset_release(1'b1, 1'b1);
+        continue;
+      end
+      stim.store(0, 8);
+      wait_idle();
+      wait_streams();
+    end
+    if (model.lines_dropped > 0)
+      model.fail($sformatf("%0d store lines dropped", model.lines_dropped));
+    $display("restart_order: 2 rounds, %0d ended by a reset of both domains", timeouts);
+  endtask
+
+  // A restart taken at the first core edge after mem_rst_n falls must wait
+  // at issue for the release and then end the abort state. The reset falls
+  // 20, 95 and 170 ps after the edge before, which is 571 to 721 ps before
+  // the taking edge. A LOAD and a STORE of one register follow the restart,
+  // and the L2 sends the LOAD's lines after the release.
+  task automatic test_restart_edge();
+    real offsets [3];
+    int completions;
+    int vd;
+    offsets = '{0.020, 0.095, 0.170};
+    power_up(12, 12);
+    restart(0);
+    stim.send_cfg(0, EW_8, 1'b0, 2'd0, 1'b0, RED_SUM);
+    for (int round = 0; round < 3; round++) begin
+      vd = 20 + round;
+      wait_idle();
+      wait_streams();
+      @(posedge core_clk);
+      stim.send_restart(0);
+      #(offsets[round]);
+      reset_fall(1'b0, 1'b1);
+      completions = model.completions;
+
+      // the restart already sent answers this reset
+      stim.gen_abort = 1'b0;
+      stim.load_random(0, vd);
+      stim.store(0, vd);
+      repeat (9) @(posedge mem_clk);
+      if (model.completions != completions)
+        model.fail("the LOAD or STORE behind the restart completed during the memory reset");
+      reset_release(1'b0, 1'b1);
+    end
+    wait_idle();
+
+    // the abort state must be over for good
+    stim.load_random(0, 30);
+    stim.store(0, 30);
+    stim.store(0, 20);
+    wait_idle();
+    wait_streams();
+    if (model.lines_dropped > 0)
+      model.fail($sformatf("%0d store lines dropped", model.lines_dropped));
+  endtask
+
+  // Line buffer writes at the first edge of a reset. A memory reset falls
+  // 200 or 800 ps after the mem_clk edge that took a load line, so the line
+  // is still in the input register at the first edge in reset. Then a core
+  // reset falls at each cycle of an isolated STORE in turn, so that in two
+  // of the rounds a store line reaches the store buffer at the first edge in
+  // reset. No port shows such a write in simulation, and only the assertions
+  // of valu_buffer_writes.sv see it.
+  task automatic test_reset_writes();
+    real offsets [2];
+    line_t line;
+    int store_latency;
+    offsets = '{0.2, 0.8};
+    power_up(12, 12);
+    restart(0);
+    stim.send_cfg(0, EW_32, 1'b0, 2'd0, 1'b0, RED_SUM);
+
+    // load buffer
+    for (int round = 0; round < 2; round++) begin
+      wait_idle();
+      for (int n = 0; n < 4; n++) begin
+        line = stim.rand_line();
+        stim.l2_queue.push_back(line);
+      end
+      do begin
+        @(posedge mem_clk);
+        #0.05;
+      end while (!line_taken);
+      #(offsets[round] - 0.05);
+      reset_fall(1'b0, 1'b1);
+      repeat (9) @(posedge mem_clk);
+      reset_release(1'b0, 1'b1);
+      restart(0);
+      stim.load_random(0, round);
+      stim.store(0, round);
+    end
+
+    // store buffer
+    stim.load_random(0, 4);
+    isolated(0, OPC_STORE, 0, 4, 0, 0);
+    store_latency = model.last_latency;
+    for (int offset = 0; offset <= store_latency; offset++) begin
+      wait_idle();
+      stim.store(0, 4);
+      while (model.pending.size() == 0)
+        @(posedge core_clk);
+      wait_cycles(offset);
+      reset_assert(1'b1, 1'b0);
+      wait_cycles(12);
+      reset_release(1'b1, 1'b0);
+      restart(0);
+      stim.load_random(0, 4);
+    end
+    stim.store(0, 4);
+    $display("reset_writes: 2 memory resets behind a load line, %0d core resets over a STORE of %0d cycles",
+             store_latency + 1, store_latency);
+  endtask
+
   initial begin
     #0.01;
     model_self_check();
@@ -1656,6 +1868,9 @@ module valu_top_tb;
       "red_stall": test_red_stall();
       "buffers": test_buffers();
       "reservations": test_reservations();
+      "restart_order": test_restart_order();
+      "restart_edge": test_restart_edge();
+      "reset_writes": test_reset_writes();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $error("unknown test");
