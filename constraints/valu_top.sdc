@@ -177,6 +177,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $mem_period -from [get_ports mem_rst_n]
 # mem_rst_n: no hold check on an asynchronous input
 set_false_path -hold -from [get_ports mem_rst_n]
+# mem_rst_n into the core domain's in-reset synchronizer: a bound of 250 ps.
+# Whether a memory reset came before or after a restart is decided at this
+# synchronizer, so the bound keeps that window within about a third of the
+# core period after the edge.
+set_max_delay -ignore_clock_latency 250 -from [get_ports mem_rst_n] -to [get_pins {u_mem_in_reset_sync.stage[0]*/D}]
 
 # Crossings. The Gray pointers, reset levels and load enable enter the other
 # domain only at the first stage of a valu_sync. The bound of one core period

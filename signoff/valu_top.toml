@@ -80,16 +80,16 @@ reason = "the line buffers' Gray-coded pointers with their wrap bits, and the ab
 [[crossing]]
 scheme = "reset"
 from = ["mem_rst_n"]
-to = ["u_mem_gate_sync.stage", "u_mem_reset_sync.stage"]
+to = ["u_mem_gate_sync.stage", "u_mem_reset_sync.stage", "u_mem_in_reset_sync.stage"]
 modes = ["func"]
-reason = "the memory reset into its own domain's reset synchronizers"
+reason = "the memory reset into its own domain's reset synchronizers, and through the reset synchronizer's output into the core domain's in-reset synchronizer, which takes it as a level"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_gate_sync.stage", "u_core_reset_sync.stage"]
+to = ["u_core_gate_sync.stage", "u_core_reset_sync.stage", "u_core_in_reset_sync.stage"]
 modes = ["func"]
-reason = "the core reset into its own domain's reset synchronizers"
+reason = "the core reset into its own domain's reset synchronizers, and through the reset synchronizer's output into the memory domain's in-reset synchronizer, which takes it as a level"
 
 [[crossing]]
 scheme = "reset"
@@ -99,9 +99,17 @@ reason = "each domain's synchronized reset into the other domain's in-reset sync
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "mem_rst_n"]
+from = ["core_rst_n"]
+to = ["lane_rst_n", "ld_stage_valid", "rep_valid", "spine_fire", "spine_ldw_valid", "spine_rd_en", "spine_st_read", "st_delay_valid", "u_completion.*", "u_dispatch.*", "u_reduce.*", "u_sequencer.*", "u_load_buffer.booked", "u_load_buffer.empty", "u_load_buffer.lines_ready", "u_load_buffer.read_gray_low", "u_load_buffer.read_ptr", "u_store_buffer.booked", "u_store_buffer.empty", "u_store_buffer.room", "u_store_buffer.write_gray_low", "u_store_buffer.write_ptr", "u_store_buffer.g_ram*"]
 modes = ["func"]
-reason = "a reset's assertion reaches the synchronous clears of its own domain only through the clear-to-output arc of that domain's reset synchronizer; the release comes two flops later on the clock, and the bench asserts each reset alone in mid-traffic (test=core_reset, test=mem_reset)"
+reason = "the core reset's assertion reaches the synchronous clears of the core domain through the clear-to-output arc of u_core_reset_sync at any point of the clock, bound to one period from the pin, so for one edge the clears may take it on different edges or go metastable. The same level gates the store buffer's macro write enables, so no line is written from the first edge at which the reset is asserted, and the memory domain acts on a pointer changed at that edge only after core_in_reset, since a pointer passes four mem_clk flops and the reset level two. The release comes two flops later on the clock. The bench asserts that no macro is written in reset (tb/valu_buffer_writes.sv) and asserts the reset alone in mid-traffic (test=core_reset, test=reset_writes)"
+
+[[crossing]]
+scheme = "other"
+from = ["mem_rst_n"]
+to = ["u_load_buffer.in_valid", "u_load_buffer.ld_ready", "u_load_buffer.write_gray_low", "u_load_buffer.write_ptr", "u_load_buffer.g_ram*", "u_store_buffer.pending", "u_store_buffer.read_gray_low", "u_store_buffer.read_ptr", "u_store_buffer.skid_valid", "u_store_buffer.st_valid"]
+modes = ["func"]
+reason = "the memory reset's assertion reaches the synchronous clears of the memory domain through the clear-to-output arc of u_mem_reset_sync at any point of the clock, bound to one period from the pin, so for one edge the clears may take it on different edges or go metastable. The same level gates the load buffer's macro write enables, so no line is written from the first edge at which the reset is asserted, and the core domain acts on a pointer changed at that edge only after mem_in_reset, since a pointer passes four core_clk flops and the reset level two. The release comes two flops later on the clock. The bench asserts that no macro is written in reset (tb/valu_buffer_writes.sv) and asserts the reset alone in mid-traffic (test=mem_reset, test=reset_writes)"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0, "u_lane_*/scan_in*" = 0 }
