@@ -190,6 +190,24 @@ sim:
 sim-lane:
 	$(MAKE) sim BENCH=tb/valu_lane_tb
 
+# The reset runs with the assertions that the file list binds into the design,
+# which sign-off's bench leaves out. A run passes only with exit status 0 and
+# the bench's pass line.
+RESET_TESTS := core_reset mem_reset powerup restart_order restart_edge reset_writes
+RESET_LOGS := build/sim_resets
+.PHONY: sim-resets
+sim-resets:
+	@mkdir -p $(RESET_LOGS); status=0; \
+	for test in $(RESET_TESTS); do \
+	  if $(MAKE) --no-print-directory sim SIM_ARGS="+test=$$test" > $(RESET_LOGS)/$$test.log 2>&1 \
+	     && grep -q '^BENCH PASS' $(RESET_LOGS)/$$test.log; then \
+	    echo "sim $$test: pass"; \
+	  else \
+	    echo "sim $$test: FAIL, see $(RESET_LOGS)/$$test.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 versions:
 	@echo "$(TOOL_VERSIONS)"
 
@@ -347,7 +365,7 @@ CI_JOBS ?= 4
 # The two function runs and the flow share the machine side by side.
 .PHONY: ci ci-function ci-function-lane ci-function-top ci-flow
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-function-lane ci-function-top ci-flow
+	$(MAKE) -j 4 --output-sync=target ci-function-lane ci-function-top ci-flow sim-resets
 
 ci-function: ci-function-lane ci-function-top
 
