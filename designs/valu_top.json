@@ -80,7 +80,8 @@
       "+test=reservations",
       "+test=restart_order",
       "+test=restart_edge",
-      "+test=reset_writes"
+      "+test=reset_writes",
+      "+test=restart_late"
     ]
   },
   "spec": "doc/interface.rst",

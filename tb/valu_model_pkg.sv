@@ -885,10 +885,8 @@ package valu_model_pkg;
 
     // Start of a reset. A memory reset alone lets LOADs and STOREs in flight,
     // and those accepted in the next few cycles, complete with 0 or 1. A
-    // restart taken at a later core edge closes that window. The unit counts
-    // a reset for a restart when it fell at least 330 ps before the edge that
-    // took the restart, and a reset that a restart can follow within the
-    // window falls at most 185 ps after a core edge.
+    // restart taken at a later core edge answers the reset and closes that
+    // window. One taken before the fall leaves the window open.
     function void reset_start(bit core, bit mem);
       reset_count++;
       abort_stream = 1'b1;

@@ -597,6 +597,9 @@ module valu_top_tb;
   logic [7:0] smp_red_tag;
   bit op_taken;
 
+  // last status of each tag, -1 until it completes
+  int tag_status [256];
+
   initial begin
     forever begin
       @(negedge core_clk);
@@ -643,8 +646,10 @@ module valu_top_tb;
       model.accept_word(op_data, op_limit);
       op_taken = 1'b1;
     end
-    if (smp_cmp_valid === 1'b1)
+    if (smp_cmp_valid === 1'b1) begin
       model.complete(smp_cmp_thread, smp_cmp_tag, smp_cmp_status);
+      tag_status[smp_cmp_tag] = int'(smp_cmp_status);
+    end
     if (smp_red_valid === 1'b1 && red_ready)
       model.red_result_seen(smp_red_data, smp_red_thread, smp_red_tag);
 
@@ -758,8 +763,8 @@ module valu_top_tb;
     reset_fall(core, mem);
   endtask
 
-  // The model counts a restart taken at the next core edge for this reset,
-  // which the unit does only if the reset fell at least 330 ps before it.
+  // The model counts a restart taken at a later core edge for this reset,
+  // and never one taken before it.
   task automatic reset_fall(bit core, bit mem);
     if (core) begin
       hold_ops = 1'b1;
@@ -825,6 +830,13 @@ module valu_top_tb;
     while (core_edge < release_edge + 10)
       @(posedge core_clk);
     stim.send_restart(thread);
+  endtask
+
+  // power-up and restart with thread 0 at one element width
+  task automatic power_up_thread(logic [1:0] ew);
+    power_up(12, 12);
+    restart(0);
+    stim.send_cfg(0, ew, 1'b0, 2'd0, 1'b0, RED_SUM);
   endtask
 
   // waiting
@@ -1557,9 +1569,7 @@ module valu_top_tb;
   task automatic test_buffers();
     line_t line;
     int stores;
-    power_up(12, 12);
-    restart(0);
-    stim.send_cfg(0, EW_32, 1'b0, 2'd0, 1'b0, RED_SUM);
+    power_up_thread(EW_32);
     wait_idle();
     for (int n = 0; n < 70; n++) begin
       line = stim.rand_line();
@@ -1763,9 +1773,7 @@ module valu_top_tb;
     int completions;
     int vd;
     offsets = '{0.020, 0.095, 0.170};
-    power_up(12, 12);
-    restart(0);
-    stim.send_cfg(0, EW_8, 1'b0, 2'd0, 1'b0, RED_SUM);
+    power_up_thread(EW_8);
     for (int round = 0; round < 3; round++) begin
       vd = 20 + round;
       wait_idle();
@@ -1797,6 +1805,100 @@ module valu_top_tb;
       model.fail($sformatf("%0d store lines dropped", model.lines_dropped));
   endtask
 
+  function automatic int sent_tag();
+    int tag;
+    tag = int'(stim.tag_count);
+    tag_status[tag] = -1;
+    return tag;
+  endfunction
+
+  function automatic void check_status(int tag, logic [3:0] expected, string operation);
+    if (tag_status[tag] != int'(expected))
+      model.fail($sformatf("%s tag %0d: status %0d, expected %0d (-1 is none)", operation, tag,
+                           tag_status[tag], expected));
+  endfunction
+
+  // A memory reset that falls 300, 450 or 600 ps after the core edge that
+  // took a restart comes after it, so the abort state it sets must stand.
+  // The model accepts status 0 or 1 for the LOAD and STORE right behind such
+  // a restart, so the run checks their statuses itself. The LOAD gets no
+  // lines from the L2, and its register holds known data from before.
+  task automatic test_restart_late();
+    real offsets [3];
+    int vd;
+    logic [63:0] load_word;
+    int aborted [2];
+    int done [3];
+    bit idle;
+    offsets = '{0.300, 0.450, 0.600};
+    power_up_thread(EW_8);
+    for (int round = 0; round < 3; round++) begin
+      vd = 20 + round;
+      stim.load_random(0, vd);
+      stim.load_random(0, 30);
+      stim.send_op(0, OPC_ADD, 31, vd, 30);
+      stim.store(0, 31);
+      wait_idle();
+      wait_streams();
+
+      // restart at the port from c0, taken at c1
+      @(posedge core_clk);
+      stim.send_restart(0);
+      stim.send_op(0, OPC_LOAD, vd, 0, 0);
+      load_word = stim.op_queue[$].word;
+      aborted[0] = sent_tag();
+      stim.store(0, vd);
+      aborted[1] = sent_tag();
+      @(posedge core_clk);
+      #(offsets[round]);
+      if (!(op_valid && op_data == load_word))
+        model.fail("restart not taken at the edge after it was presented");
+      reset_fall(1'b0, 1'b1);
+      repeat (9) @(posedge mem_clk);
+      reset_release(1'b0, 1'b1);
+
+      // A unit that lets the restart end this abort state holds the LOAD at
+      // issue for lines that never come, so the wait is bounded and the run
+      // ends with a reset of both domains.
+      wait_idle_within(200, idle);
+      $display("restart_late: reset %0d ps after the restart, LOAD status %0d, STORE status %0d",
+               int'(offsets[round] * 1000.0), tag_status[aborted[0]], tag_status[aborted[1]]);
+      if (!idle) begin
+        model.fail($sformatf("%0d operations still pending 200 cycles after the release",
+                             model.pending.size()));
+        reset_assert(1'b1, 1'b1);
+        wait_cycles(12);
+        reset_release(1'b1, 1'b1);
+        restart(0);
+        stim.send_cfg(0, EW_8, 1'b0, 2'd0, 1'b0, RED_SUM);
+        continue;
+      end
+
+      // the memory monitor checks ld_ready low until the next restart
+      wait_cycles(20);
+      check_status(aborted[0], STATUS_ABORT, "LOAD behind a restart that the reset followed");
+      check_status(aborted[1], STATUS_ABORT, "STORE behind a restart that the reset followed");
+      if (model.store_seen.size() > 0)
+        model.fail($sformatf("%0d store lines left for an aborted STORE", model.store_seen.size()));
+
+      // old contents of vd, then new lines through it
+      restart(0);
+      stim.store(0, vd);
+      done[0] = sent_tag();
+      stim.load_random(0, vd);
+      done[1] = sent_tag();
+      stim.store(0, vd);
+      done[2] = sent_tag();
+      wait_idle();
+      wait_streams();
+      check_status(done[0], STATUS_DONE, "STORE after the second restart");
+      check_status(done[1], STATUS_DONE, "LOAD after the second restart");
+      check_status(done[2], STATUS_DONE, "STORE after the second restart");
+    end
+    if (model.lines_dropped > 0)
+      model.fail($sformatf("%0d store lines dropped", model.lines_dropped));
+  endtask
+
   // Line buffer writes at the first edge of a reset. A memory reset falls
   // 200 or 800 ps after the mem_clk edge that took a load line, so the line
   // is still in the input register at the first edge in reset. Then a core
@@ -1809,9 +1911,7 @@ module valu_top_tb;
     line_t line;
     int store_latency;
     offsets = '{0.2, 0.8};
-    power_up(12, 12);
-    restart(0);
-    stim.send_cfg(0, EW_32, 1'b0, 2'd0, 1'b0, RED_SUM);
+    power_up_thread(EW_32);
 
     // load buffer
     for (int round = 0; round < 2; round++) begin
@@ -1870,6 +1970,7 @@ module valu_top_tb;
       "reservations": test_reservations();
       "restart_order": test_restart_order();
       "restart_edge": test_restart_edge();
+      "restart_late": test_restart_late();
       "reset_writes": test_reset_writes();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
