@@ -7,8 +7,10 @@ followed with five more cases (rows 12 to 16). The fixes for rows 13 and 14
 moved every lane resource under the sequencer's control, which changed the
 architecture, so the specification was worked through again for cases of the
 same kind (rows 17 to 27). The closure of both levels added the findings of
-rows 28 to 41, from layouts, sign-off runs and the benches' mutants. The
-table keeps every finding, the fix that is
+rows 28 to 41, from layouts, sign-off runs and the benches' mutants. Rows
+42 to 54 come from later layouts, and rows 55 to 57 from cases at the reset
+rules in which legal input broke the interface. The table keeps every
+finding, the fix that is
 now in the plan and the specification (``doc/plan.rst``,
 ``doc/interface.rst``), and the bench run or flow run that covers it. Bench
 runs are named by their plusargs (``tb/README.rst``).
@@ -489,3 +491,43 @@ runs are named by their plusargs (``tb/README.rst``).
        port register ended 45.2 ps from the mean (r44).
      - ``make check-margins LEVEL=valu_top``, sign-off's clocks check
        (r45)
+   * - 55
+     - A restart accepted before a memory reset ended that reset's abort
+       state. Five ``RED`` operations wait with ``red_ready`` low, a restart
+       P0, ``LOAD A`` to v8 and ``STORE A`` queue behind them, and a memory
+       reset R1 comes 30 to 60 cycles later. Once the results drain, P0
+       issues after R1, ``LOAD A`` takes the lines that the L2 sends for the
+       ``LOAD B`` behind the next restart and completes with status 0, and
+       ``LOAD B`` waits at issue for good.
+     - serious
+     - A restart answers only the resets asserted before it was taken.
+       Dispatch marks a restart that a memory reset came after, and it
+       passes issue without ending the abort state.
+     - ``test=restart_order``
+   * - 56
+     - A restart taken at the first ``core_clk`` edge after ``mem_rst_n``
+       fell issued before the core domain saw the reset, ended nothing, and
+       the ``LOAD`` and ``STORE`` behind it aborted during the reset. The
+       abort state then stayed set until a restart that the protocol never
+       sends.
+     - serious
+     - A restart issues from the second edge after it was taken, when every
+       memory reset that fell before that edge has reached ``mem_in_reset``.
+       A reset that falls close to the edge may count either way, and the
+       specification gives that window as a limit on the restart.
+     - ``test=restart_edge``
+   * - 57
+     - A reset's assertion reached the synchronous clears of a line buffer's
+       write side on different edges. The load buffer's write pointer could
+       clear while its input register still held a line, which the macro
+       then wrote into entry 0 under a ``LOAD`` that had booked it, and the
+       ``LOAD`` completed with status 0 and the wrong line. A core reset did
+       the same to the store buffer, and an older ``STORE``'s line left on
+       ``st_*`` replaced by a newer one.
+     - serious
+     - The macro write enables are held off by the writing domain's reset
+       level, so no line is written from the first edge at which the reset
+       is asserted. The far side acts on a pointer changed at such an edge
+       only after it sees the reset level.
+     - the bench's buffer write assertion (``tb/valu_buffer_writes.sv``)
+       with ``test=reset_writes``

@@ -369,8 +369,10 @@ Resets
      - the memory side of both buffers. Both buffers are emptied and the
        abort state is set, while the core domain keeps running.
 
-Both resets are active low and must be held for at least eight cycles of each
-running clock. At power-up both are asserted together, and they may be
+Both resets are active low. A reset must be held low for at least eight
+cycles of each clock, and both clocks must run while it is held. At power-up
+a clock may start late, but each reset is released only after eight cycles of
+its own clock. At power-up both are asserted together, and they may be
 released in either order. The handshake outputs are gated by a second
 synchronizer in each domain (``u_core_gate_sync``, ``u_mem_gate_sync``),
 because the main one drives all synchronous resets of its domain through a
@@ -378,13 +380,17 @@ deep buffer tree.
 
 The constraints time each reset from its clock's edge and bound it to one
 period from the pin (740.7 and 1,000 ps), without a hold check. The DSP
-therefore needs no timing relation between a reset and its clock. A reset of
-one domain reaches the other only as a level through two flops, so a core
-reset can leave ``ld_ready`` high for up to three ``mem_clk`` cycles after
-``core_rst_n`` falls, and lines taken in that window are dropped with the
-buffer. ``st_valid`` can fall without a transfer, but only while a reset is
-asserted, and the L2 must allow for that. With ``scan_mode`` at 1 the
-synchronizers are bypassed and each reset pin drives its domain directly.
+therefore needs no timing relation between a reset and its clock. Inside its
+own domain a reset's assertion can reach the synchronous clears on different
+edges, so the line buffers' macro writes are held off by the writing domain's
+reset level from the first edge at which it is asserted. A reset of one
+domain reaches the other only as a level through two flops, so a core reset
+can leave ``ld_ready`` and ``st_valid`` high for up to three ``mem_clk``
+cycles after ``core_rst_n`` falls. Lines taken on ``ld_*`` in that window are
+dropped with the buffer. ``st_valid`` can fall without a transfer, but only
+while a reset is asserted, and the L2 must allow for that. With
+``scan_mode`` at 1 the synchronizers are bypassed and each reset pin drives
+its domain directly.
 
 Restart
 ~~~~~~~
@@ -395,33 +401,44 @@ reaches issue completes at once with status 1 and no effect. The unit,
 dispatch and the L2 leave that state together at one point of the operation
 stream:
 
-1. After a reset of either domain, the L2 drops every line transfer that was
-   outstanding at the reset.
-2. Once the L2 has dropped them, dispatch sends a restart packet. This is a
-   configuration word with bits 63 and 52 set, whose other fields are ignored
-   and which produces no completion.
+1. After a reset of either domain, the L2 drops every line not yet
+   transferred for a ``LOAD`` sent before the restart packet, and sends lines
+   only for ``LOAD`` operations sent after it.
+2. Dispatch sends a restart packet. This is a configuration word with bits 63
+   and 52 set, whose other fields are ignored and which produces no
+   completion. It answers every reset asserted before it is taken, and no
+   later one.
 3. The packet waits at issue, in stream order, while the core domain still
    sees the memory domain in reset and until both buffers have emptied. The
-   operations behind it wait too.
+   operations behind it wait too. A packet that a later memory reset came
+   after passes issue without effect, and the abort state stands until the
+   restart that dispatch sends after that reset.
 4. At issue it ends the abort state. The load enable reaches ``mem_clk``
    through two flops, ``ld_ready`` rises, and loads and stores run normally
    again.
 
 The packet may be sent while the memory reset is still asserted, and it then
-waits at issue until the release.
+waits at issue until the release. A memory reset that falls close to the
+``core_clk`` edge that takes a restart may count for it or not, so dispatch
+must keep a restart out of the window that *Grosbeak-VALU interface*,
+"Resets", gives before each fall of ``mem_rst_n``. A restart taken more
+than 300 ps before the fall never answers that reset, and one taken at the
+first ``core_clk`` edge after the fall, or later, always does.
 
 A reset of the memory domain alone does not stop the core domain. A ``LOAD``
 that was waiting at issue completes with status 1 and leaves its register
 unchanged, and one that had issued completes normally with status 0. A
 ``STORE`` issued before the core domain saw the reset completes with status
 0, and a later one with status 1. Load lines accepted but not yet taken by a
-``LOAD`` are dropped. Store lines still in the buffer may be dropped even
-though their ``STORE`` completed with status 0, so after a reset ``st_*``
-carries the expected lines in order, with a gap at most where the reset
-fell. The full rules are in *Grosbeak-VALU interface*, "Resets", and the
-cases behind them in *Design review*, rows 7, 15, 16, 23 and 24. The bench
-runs ``test=core_reset``, ``test=mem_reset`` and ``test=powerup`` cover them
-(*Testbenches*, "Top bench").
+``LOAD`` are dropped. After a reset, ``st_*`` carries the lines of the
+``STORE`` operations before it in order, up to some line, and none after
+that. No such line leaves once ``mem_rst_n`` has fallen, and none after the
+third ``mem_clk`` cycle after ``core_rst_n`` falls. The full rules are in
+*Grosbeak-VALU interface*, "Resets", and the cases behind them in *Design
+review*, rows 7, 15, 16, 23, 24 and 55 to 57. The bench runs
+``test=core_reset``, ``test=mem_reset``, ``test=powerup``,
+``test=restart_order``, ``test=restart_edge`` and ``test=reset_writes`` cover
+them (*Testbenches*, "Top bench").
 
 Test mode and scan chains
 -------------------------

@@ -196,6 +196,7 @@ operation:
      - va
      - two store lines
 
+A register field that the table does not list for an operation is ignored.
 Every other opcode, and ``MULL`` or ``MULH`` with an element width of 64, is
 illegal. So is a grouped operation whose source range overlaps its destination
 range at another index: with d = (va - vd) mod 64, the operation is illegal
@@ -259,7 +260,8 @@ Register layout
 ---------------
 
 A vector register holds 1024 bits, which are its memory image: bytes 0 to 63
-are load or store line 0 and bytes 64 to 127 are line 1. Element *e* of width
+are load or store line 0 and bytes 64 to 127 are line 1. Bit k of a line is
+bit k of ``ld_data`` or ``st_data``. Element *e* of width
 *w* occupies bits *e·w* to *e·w + w - 1* of the line pair, read as one
 1024-bit little-endian number. Lane *l* (0 to 3) holds a 256-bit slice:
 slice bits 127:0 are line 0 bits 128·l + 127 : 128·l, and slice bits 255:128
@@ -354,6 +356,8 @@ and the arithmetic operations), when both its lines are in the store buffer
 ``red_*`` transfer.
 
 Reduction results leave on ``red_*`` in the order of the ``RED`` operations.
+``red_valid``, ``red_data``, ``red_thread`` and ``red_tag`` hold until the
+transfer, and ``red_valid`` falls without one only when ``core_rst_n`` falls.
 The reduction queue holds four results. A ``RED`` issues only while the
 results in the queue and the ``RED`` operations in flight number fewer than
 four, so while ``red_ready`` is low the operation stream stops at the fifth
@@ -413,7 +417,9 @@ following cases meet on one resource:
      - ``ld_ready`` is low
    * - the store buffer without two free lines, counting the lines of
        ``STORE`` operations still on their way into it
-     - a ``STORE`` waits at issue
+     - a ``STORE`` waits at issue. The buffer holds 64 lines in its macros
+       and two in its output registers, so with ``st_ready`` low 33
+       ``STORE`` operations complete and the 34th waits at issue.
    * - the store buffer empty
      - ``st_valid`` is low
    * - 32 operations in flight
@@ -442,44 +448,67 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. A reset must be held low for at least eight
-cycles of each running clock, and both resets are asserted together at power
-up. ``op_ready``, ``cmp_valid`` and ``red_valid`` fall as soon as
-``core_rst_n`` falls, without waiting for a clock edge, and stay low until the
-core domain leaves reset. ``ld_ready`` and ``st_valid`` fall as soon as
-``mem_rst_n`` falls. They are also low while the memory domain sees a core
-reset and while either side empties the buffers. A core reset reaches the
-memory side through a synchronizer, so ``ld_ready`` can stay high for up to
-three ``mem_clk`` cycles after ``core_rst_n`` falls; lines taken in that
-window are dropped with the rest of the buffer. ``st_valid`` can fall without
-a transfer only when a reset is asserted. No port accepts a transfer while the
-logic behind it is in reset.
+cycles of each clock, and both clocks must run while it is held. At power-up
+a clock may start late, but each reset is released only after eight cycles of
+its own clock. Both resets are asserted together at power up. Once released,
+a reset must stay high for at least three cycles of each clock before it is
+asserted again, or the unit may take the two as one reset.
+
+``op_ready``, ``cmp_valid`` and ``red_valid`` fall as soon as ``core_rst_n``
+falls, without waiting for a clock edge, and stay low until the core domain
+leaves reset. ``ld_ready`` and ``st_valid`` fall as soon as ``mem_rst_n``
+falls. They are also low while the memory domain sees a core reset and while
+either side empties the buffers. A core reset reaches the memory side through
+a synchronizer, so ``ld_ready`` and ``st_valid`` can both stay high for up to
+three ``mem_clk`` cycles after ``core_rst_n`` falls. Lines taken on ``ld_*``
+in that window are dropped with the rest of the buffer. ``st_valid`` can fall
+without a transfer only when a reset is asserted. No port accepts a transfer
+while the logic behind it is in reset.
 
 A reset of either domain alone empties both the load buffer and the store
 buffer and puts the unit into the load and store abort state. A reset of the
 core domain also clears every register count, every operation in flight and
-every thread's configuration; the register contents are not cleared and are
-unknown until written.
+every thread's configuration. The register contents are not cleared and are
+unknown until written. After a reset, ``st_*`` carries the lines of the
+``STORE`` operations before it in order, up to some line, and none after that.
+No such line leaves once ``mem_rst_n`` has fallen, and none after the third
+``mem_clk`` cycle after ``core_rst_n`` falls.
 
-After a reset of the memory domain alone, the core domain keeps running.
-Every ``LOAD`` still waiting at issue completes with status 1, leaves its
-register unchanged and frees it. A ``LOAD`` that has issued finishes normally
-with status 0, because it issues only once both its lines are in the buffer,
-and then writes both halves in the next two cycles. A ``STORE`` that was issued before the core domain
-saw the reset completes with status 0, and one that reaches issue later
-completes with status 1. Lines accepted on ``ld_*`` and not taken by a
-``LOAD`` by then are dropped. Store lines still in the buffer, or still on
-their way into it, may be dropped even though their ``STORE`` completed with
-status 0, so after a reset ``st_*`` carries the expected lines in order with
-a gap at most where the reset fell.
+After a reset of the memory domain alone, the core domain keeps running. It
+sees the reset from the second or third ``core_clk`` edge after ``mem_rst_n``
+falls, and a ``LOAD`` or ``STORE`` that issues before then runs normally.
+Every ``LOAD`` still waiting at issue then completes with status 1, leaves
+its register unchanged and frees it. A ``LOAD`` that has issued finishes
+normally with status 0, because it issues only once both its lines are in the
+buffer, and then writes both halves in the next two cycles. A ``STORE`` that
+issued before the core domain saw the reset completes with status 0, and one
+that reaches issue later completes with status 1. Lines accepted on ``ld_*``
+and not taken by a ``LOAD`` by then are dropped. Store lines still in the
+buffer, or still on their way into it, may be dropped even though their
+``STORE`` completed with status 0.
 
 In the abort state, which every reset also sets at power-up, ``ld_ready`` is
 low and every ``LOAD`` and ``STORE`` that reaches issue completes at once with
-status 1 and no effect. A restart packet (bit 52) ends the abort state when it
-reaches issue, in stream order. It waits there while the core domain still
-sees the memory domain in reset, and until both buffers have finished
-emptying. The dispatch stage sends it once the L2 has
-dropped every line transfer that was outstanding at the reset, so that the
-VALU, dispatch and the L2 restart at one point of the operation stream.
+status 1 and no effect. A restart packet (bit 52) answers every reset
+asserted before it was taken on ``op_*``, and no later one. It waits at issue,
+in stream order, while the core domain still sees the memory domain in reset
+and until both buffers have finished emptying, and then ends the abort state.
+A restart that a memory reset came after passes issue without effect,
+however long it waited there, and the abort state then stands until a restart
+taken after that reset. A core reset drops every restart that has not
+issued. The dispatch stage sends a restart after each reset, so that the
+VALU, dispatch and the L2 restart at one point of the operation stream
+(*Grosbeak-VALU integration*, "Restart").
+
+The core domain's in-reset synchronizer decides whether a memory reset came
+before a restart. The reset counts for the restart when ``mem_rst_n`` falls no
+later than the ``core_clk`` edge that takes the restart, and never when it
+falls more than 300 ps after that edge. In between it may count either way,
+so a restart must not be taken in the 300 ps before a fall of ``mem_rst_n``.
+The window follows from the core clock's arrival at the synchronizer, which
+comes 202 to 392 ps after the edge at the pin, and from the reset's path to
+it, which the constraints bound to 250 ps. On r52 the reset counted up to
+103 ps after the edge and never from 263 ps after it, at SS and FF.
 
 Sizing
 ------

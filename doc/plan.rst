@@ -58,7 +58,11 @@ synchronizer (``valu_sync``) into the other domain, so the far side sees the
 event as a synchronous level (``mem_in_reset`` in the core domain,
 ``core_in_reset`` in the memory domain) and every flop that it clears changes
 on one edge. This closes the second plan review's case of a reset that reached
-running logic in mid-cycle.
+running logic in mid-cycle. Within its own domain a reset's assertion reaches
+the synchronous clears at any point of the clock, so for one edge they may
+take it on different edges or go metastable. Each line buffer's macro write
+enable is therefore gated by the writing domain's reset level, and no line is
+written from the first edge at which that reset is asserted.
 
 Data crossings are the two buffers' Gray-coded pointers, the load enable
 (core to memory, set by the restart packet and cleared by either reset) and
@@ -177,9 +181,13 @@ Loads and stores
    index is illegal and completes at once with status 2.
 
 Restart
-   A restart packet waits at issue while the core domain sees the memory
-   domain in reset and until both buffers have emptied, then clears the abort
-   state.
+   A restart packet answers the resets asserted before it was taken.
+   Dispatch counts, for the word in each of its two registers, the edges since
+   it was taken, and marks it when ``mem_in_reset`` rises once it is two edges
+   old, which only a reset that fell after the taking edge can do. A marked
+   restart passes issue without effect. Any other waits at issue until it is
+   one edge old, while the core domain sees the memory domain in reset and
+   until both buffers have emptied, then clears the abort state.
 
 Completion
    Each operation takes an entry of a 32-entry completion queue at issue,
@@ -487,6 +495,10 @@ Changes since the freeze:
   them, since the top drives the lane's reset from a register that starts at
   any value. The change is confined to simulation (``ifndef SYNTHESIS``), so
   the netlists are unchanged.
+- A restart answers only the memory resets asserted before it was taken, and
+  the line buffers' macro writes are held off by the writing domain's reset
+  level (commit 3c8c43f). Reason: three failing cases at the reset rules,
+  *Design review*, rows 55 to 57.
 
 Reference
 ---------
