@@ -193,7 +193,7 @@ sim-lane:
 # The reset runs with the assertions that the file list binds into the design,
 # which sign-off's bench leaves out. A run passes only with exit status 0 and
 # the bench's pass line.
-RESET_TESTS := core_reset mem_reset powerup restart_order restart_edge reset_writes
+RESET_TESTS := core_reset mem_reset powerup restart_order restart_edge restart_late reset_writes
 RESET_LOGS := build/sim_resets
 .PHONY: sim-resets
 sim-resets:

@@ -515,7 +515,8 @@ runs are named by their plusargs (``tb/README.rst``).
        memory reset that fell before that edge has reached ``mem_in_reset``.
        A reset that falls close to the edge may count either way, and the
        specification gives that window as a limit on the restart.
-     - ``test=restart_edge``
+     - ``test=restart_edge``, and ``test=restart_late`` for resets that fall
+       after the restart
    * - 57
      - A reset's assertion reached the synchronous clears of a line buffer's
        write side on different edges. The load buffer's write pointer could

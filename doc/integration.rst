@@ -437,7 +437,8 @@ third ``mem_clk`` cycle after ``core_rst_n`` falls. The full rules are in
 *Grosbeak-VALU interface*, "Resets", and the cases behind them in *Design
 review*, rows 7, 15, 16, 23, 24 and 55 to 57. The bench runs
 ``test=core_reset``, ``test=mem_reset``, ``test=powerup``,
-``test=restart_order``, ``test=restart_edge`` and ``test=reset_writes`` cover
+``test=restart_order``, ``test=restart_edge``, ``test=restart_late`` and
+``test=reset_writes`` cover
 them (*Testbenches*, "Top bench").
 
 Test mode and scan chains
