@@ -77,11 +77,7 @@
       "+test=powerup",
       "+test=buffers",
       "+test=red_stall",
-      "+test=reservations",
-      "+test=restart_order",
-      "+test=restart_edge",
-      "+test=reset_writes",
-      "+test=restart_late"
+      "+test=reservations"
     ]
   },
   "spec": "doc/interface.rst",

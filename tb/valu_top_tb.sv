@@ -800,7 +800,10 @@ module valu_top_tb;
     release_edge = core_edge;
   endtask
 
+  // Release edges count from the call, so that a run can power up again.
   task automatic power_up(int core_release, int mem_release);
+    int start;
+    start = core_edge;
     hold_ops = 1'b1;
     hold_lines = 1'b1;
     core_rst_n = 1'b0;
@@ -808,12 +811,12 @@ module valu_top_tb;
     while (core_rst_n == 1'b0 || mem_rst_n == 1'b0) begin
       @(posedge core_clk);
       #(2.0 * core_drive_delay);
-      if (core_edge >= core_release && !core_rst_n) begin
+      if (core_edge >= start + core_release && !core_rst_n) begin
         core_rst_n = 1'b1;
         hold_ops = 1'b0;
         present_op();
       end
-      if (core_edge >= mem_release && !mem_rst_n)
+      if (core_edge >= start + mem_release && !mem_rst_n)
         mem_rst_n = 1'b1;
       if (hold_lines && (core_rst_n || mem_rst_n)) begin
         hold_lines = 1'b0;
@@ -1686,6 +1689,7 @@ module valu_top_tb;
   // P1. In the second round these carry the data that the aborted LOAD had
   // asked for, so only the statuses and v8 tell the two outcomes apart.
   task automatic test_restart_order();
+    int dropped_before;
     line_t lines_a [2];
     line_t lines_b [2];
     int waited;
@@ -1693,6 +1697,7 @@ module valu_top_tb;
     int timeouts;
     timeouts = 0;
     power_up(12, 12);
+    dropped_before = model.lines_dropped;
     for (int round = 0; round < 2; round++) begin
       restart(0);
       stim.send_cfg(0, EW_16, 1'b0, 2'd0, 1'b0, RED_SUM);
@@ -1758,8 +1763,8 @@ module valu_top_tb;
       wait_idle();
       wait_streams();
     end
-    if (model.lines_dropped > 0)
-      model.fail($sformatf("%0d store lines dropped", model.lines_dropped));
+    if (model.lines_dropped > dropped_before)
+      model.fail($sformatf("%0d store lines dropped", model.lines_dropped - dropped_before));
     $display("restart_order: 2 rounds, %0d ended by a reset of both domains", timeouts);
   endtask
 
@@ -1769,11 +1774,13 @@ module valu_top_tb;
   // the taking edge. A LOAD and a STORE of one register follow the restart,
   // and the L2 sends the LOAD's lines after the release.
   task automatic test_restart_edge();
+    int dropped_before;
     real offsets [3];
     int completions;
     int vd;
     offsets = '{0.020, 0.095, 0.170};
     power_up_thread(EW_8);
+    dropped_before = model.lines_dropped;
     for (int round = 0; round < 3; round++) begin
       vd = 20 + round;
       wait_idle();
@@ -1801,8 +1808,8 @@ module valu_top_tb;
     stim.store(0, 20);
     wait_idle();
     wait_streams();
-    if (model.lines_dropped > 0)
-      model.fail($sformatf("%0d store lines dropped", model.lines_dropped));
+    if (model.lines_dropped > dropped_before)
+      model.fail($sformatf("%0d store lines dropped", model.lines_dropped - dropped_before));
   endtask
 
   function automatic int sent_tag();
@@ -1824,6 +1831,7 @@ module valu_top_tb;
   // a restart, so the run checks their statuses itself. The LOAD gets no
   // lines from the L2, and its register holds known data from before.
   task automatic test_restart_late();
+    int dropped_before;
     real offsets [3];
     int vd;
     logic [63:0] load_word;
@@ -1832,6 +1840,7 @@ module valu_top_tb;
     bit idle;
     offsets = '{0.300, 0.450, 0.600};
     power_up_thread(EW_8);
+    dropped_before = model.lines_dropped;
     for (int round = 0; round < 3; round++) begin
       vd = 20 + round;
       stim.load_random(0, vd);
@@ -1895,8 +1904,8 @@ module valu_top_tb;
       check_status(done[1], STATUS_DONE, "LOAD after the second restart");
       check_status(done[2], STATUS_DONE, "STORE after the second restart");
     end
-    if (model.lines_dropped > 0)
-      model.fail($sformatf("%0d store lines dropped", model.lines_dropped));
+    if (model.lines_dropped > dropped_before)
+      model.fail($sformatf("%0d store lines dropped", model.lines_dropped - dropped_before));
   endtask
 
   // Line buffer writes at the first edge of a reset. A memory reset falls
@@ -1963,7 +1972,18 @@ module valu_top_tb;
       "directed": test_directed();
       "latency": test_latency();
       "core_reset": test_core_reset();
-      "mem_reset": test_mem_reset();
+      "mem_reset": begin
+        test_mem_reset();
+        wait_idle();
+        wait_streams();
+        test_restart_order();
+        wait_idle();
+        wait_streams();
+        test_restart_edge();
+        wait_idle();
+        wait_streams();
+        test_restart_late();
+      end
       "powerup": test_powerup();
       "red_stall": test_red_stall();
       "buffers": test_buffers();
