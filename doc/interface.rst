@@ -508,7 +508,7 @@ so a restart must not be taken in the 300 ps before a fall of ``mem_rst_n``.
 The window follows from the core clock's arrival at the synchronizer, which
 comes 202 to 392 ps after the edge at the pin, and from the reset's path to
 it, which the constraints bound to 250 ps. On r52 the reset counted up to
-103 ps after the edge and never from 263 ps after it, at SS and FF.
+102 ps after the edge and never from 263 ps after it, at SS and FF.
 
 Sizing
 ------
