@@ -1,7 +1,7 @@
 Grosbeak-VALU integration
 =========================
 
-``valu_top`` is a hard block of 260.064 x 396.360 um (r47) that the DSP
+``valu_top`` is a hard block of 260.064 x 396.360 um (r55) that the DSP
 places as one macro. It holds four copies of the lane partition
 ``valu_lane`` two by two about a horizontal spine, the dispatch stage,
 sequencer and completion queue at the spine's west end, the reduction tree in
@@ -15,10 +15,12 @@ by ``make handoff`` (*Hand-off*, ``doc/handoff.rst``).
 
 Periods, budgets and limits come from the constraints and from *Grosbeak-VALU
 plan* (``doc/plan.rst``) and are marked as planned. Measured figures come
-from the release run r47 and name their run. It rebuilt both levels from a
-fresh clone at commit 8670d28 with one ``make signoff RUN=r47``, which took
-2,494 s. The lane has the layout of r33, whose ECO stage keeps SLVT cells on
-paths with less than 65 ps of setup slack. The top has the layout of r45.
+from the release run r55 and name their run. It rebuilt both levels from a
+fresh clone at commit 930d1f6 with one ``make signoff RUN=r55``, which took
+2,436 s. The lane has the layout of r33, whose ECO stage keeps SLVT cells on
+paths with less than 65 ps of setup slack. The top has the layout of r52,
+the first that bounds ``mem_rst_n`` to the core domain's in-reset
+synchronizer.
 Before the clock tree its constraints carry the derates' share of the tree's
 latency as setup uncertainty on every path (40 ps on ``core_clk`` and 27 ps
 on ``mem_clk``). Each clock gate's clock pin then leads by 15 ps and 10 ps
@@ -35,14 +37,15 @@ timing. The floorplan stage times its endpoints for the stage margin on a
 trial placement after it has written its database, so the layout does not
 change. The whole sign-off runs of both levels, in both modes and at the
 release bars, ended in ``SIGNOFF PASS``, and the top meets setup by
-42.6 ps at SS and hold by 4.8 ps at FF (r47). The project's own checks that
+53.1 ps at SS and hold by 4.0 ps at FF (r55). The project's own checks that
 follow sign-off passed, apart from the item that ``signoff/pending`` lists
 as open, and the flat timing of the unit passed in both modes.
 ``make signoff`` exited with status 0. The runs are recorded in
-``runs/r47_stage_margins.rst``, and the earlier ones in
-``runs/r42_early_stages.rst``, ``runs/r36_margins.rst``,
-``runs/r28_release.rst`` and ``runs/r20_release.rst``. The top's clock tree
-stage margin remains open (see `Open items`_).
+``runs/r55_reset_repair.rst``, and the earlier ones in
+``runs/r47_stage_margins.rst``, ``runs/r42_early_stages.rst``,
+``runs/r36_margins.rst``, ``runs/r28_release.rst`` and
+``runs/r20_release.rst``. The top's M7 wire capacitance remains open (see
+`Open items`_).
 
 Ports and budgets
 -----------------
@@ -161,29 +164,32 @@ earlier, it has 380 ps.
    :header-rows: 1
 
    * - clock
-     - mean arrival at the registers, SS / TT / FF (ps, r47)
-     - port registers (r47)
-     - farthest port register from the mean at SS (ps, r47)
+     - mean arrival at the registers, SS / TT / FF (ps, r55)
+     - port registers (r55)
+     - farthest port register from the mean at SS (ps, r55)
      - limit (ps, planned)
    * - ``core_clk``
-     - 372.9 / 275.6 / 220.6
-     - 681
-     - 31.1
+     - 379.7 / 279.7 / 223.9
+     - 678
+     - 25.5
      - 37.0 (5% of the period)
    * - ``mem_clk``
-     - 284.5 / 213.0 / 172.7
+     - 285.8 / 212.8 / 171.2
      - 1,044
-     - 19.0
+     - 12.6
      - 50.0
 
-The farthest ``core_clk`` port register in r47 is ``spine_rd_reg_b[3][4]``,
-31.1 ps after the mean at SS. At TT and FF the ``core_clk`` port registers
-lie within 16.3 and 16.2 ps of the mean (r47). The tree stage checks the
-port registers against 20 ps of the mean on its estimated wires, and moves
-single registers and whole clock gates that miss it. In r47 it moved 39
-registers. ``spine_rd_reg_b[3][4]`` came 81.8 ps late on those wires, and
-the best nearby tree net took it to 47.9 ps. The extracted wires then give
-other offsets, 31.1 ps for this register at SS.
+The farthest ``core_clk`` port register in r55 is ``spine_st_reg[3][4]``,
+25.5 ps after the mean at SS. At TT and FF the ``core_clk`` port registers
+lie within 20.0 and 19.1 ps of the mean (r55), and the farthest there is
+``ld_line[511]``. The tree stage checks the port registers against 20 ps of
+the mean on its estimated wires, and moves single registers and whole clock
+gates that miss it. In r55 it found 106 registers outside that bound. It
+gave 25 early ones a delay buffer each and hung 68 late ones on another
+tree net, and it left 13 where they were, one of them behind a clock gate.
+``spine_st_reg[3][4]`` came 38.3 ps late on those wires, and no nearby tree
+net brought it closer. The extracted wires then give other offsets, 25.5 ps
+for this register at SS.
 
 Pins
 ~~~~
@@ -191,7 +197,7 @@ Pins
 The dispatch-side ports, both clocks, both resets and the test ports lie on
 the west edge, and the L2 ports (``ld_*``, ``st_*``) on the east edge. Both
 groups sit within the spine's span, from y = 150.12 to 246.24 um, on M4 and
-M6 (r47). The pin placer orders them in each build, so their positions must
+M6 (r55). The pin placer orders them in each build, so their positions must
 be taken from the final layout of the build that is delivered.
 
 Clocks
@@ -221,8 +227,8 @@ Clocks
 The two clocks are asynchronous. The unit relies on no ratio or phase
 between them, but only the two periods above have been timed. The corners
 are SS at 0.63 V and 100 C, TT and FF, with 5% of on-chip variation on cells
-and wires. The clock transition at the registers is at most 32.6 ps at TT
-(r47). The east buffer macros' clock buffers hang at the far end of long
+and wires. The clock transition at the registers is at most 37.8 ps at TT
+(r55). The east buffer macros' clock buffers hang at the far end of long
 clock wires. Two stages therefore move the clock pins of a net whose
 transition passes a bound behind a new ``BUFx12`` halfway between the
 driver and those pins, one buffer a net. The global-route stage does this
@@ -230,19 +236,17 @@ on its global routes at 160 ps, before its repairs, and the ECO stage on
 the extracted wires at 130 ps. The global routes read these pins 23 to 26%
 above extraction (r43), so 160 ps there stands for about 130 ps on the
 extracted wires. Run r20 needed two of these buffers in the ECO stage, on
-``clknet_leaf_5_core_clk`` and ``clknet_leaf_0_mem_clk``. In r47 the
-global-route stage added one, ``clkbuf_grt_116813``, which takes the
-``core_clk`` buffers of three east macros (``macro_clock_16_buffer``,
-``macro_clock_27_buffer`` and ``macro_clock_31_buffer``) off
-``clknet_4_3__f_core_clk``, and the ECO stage added none. The worst
-transition at a macro clock buffer is 101.7 ps at SS (r47), at
-``macro_clock_8_buffer``, under the 150 ps limit.
+``clknet_leaf_5_core_clk`` and ``clknet_leaf_0_mem_clk``. In r55 no net
+passed either bound, and neither stage added a buffer. The worst transition
+at a macro clock buffer is 112.7 ps at SS (r55), at
+``macro_clock_31_buffer`` on ``clknet_leaf_4_core_clk``, under the 150 ps
+limit.
 
 Lane clocks
 ~~~~~~~~~~~
 
 On average the lane's registers see the clock 245.9 ps after its
-``core_clk`` pin at SS (r47), with the pin driven as the lane's constraints
+``core_clk`` pin at SS (r55), with the pin driven as the lane's constraints
 drive it. The lane's abstract stage writes this latency for each corner.
 The top's clock tree stage places each lane's clock pin that much ahead of
 the mean arrival at the top's own registers, so that the lanes' registers
@@ -257,16 +261,16 @@ then count from the mean over all registers, and most of them are in the
 lanes. Before this step the tree builder left the lanes' registers about
 30 ps after the top's at SS, and the flat timing of r23 missed hold by
 6.1 ps at the output ``cmp_thread[0]`` at FF. The tree stage placed the
-lane pins of r47 as below, on estimated wires:
+lane pins of r55 as below, on estimated wires:
 
 .. code-block:: text
 
-   u_lane_0/core_clk: -7.4 ps from the target 152.8, now -7.4 from 152.8 on clknet_1_0__f_core_clk by BUFx8_ASAP7_75t_L
-   u_lane_1/core_clk: +4.7 ps from the target 152.8, left
-   u_lane_2/core_clk: -7.5 ps from the target 152.8, now -7.5 from 152.8 on clknet_1_0__f_core_clk by BUFx8_ASAP7_75t_L
-   u_lane_3/core_clk: +4.9 ps from the target 152.8, left
+   u_lane_0/core_clk: -15.4 ps from the target 149.8, now -15.4 from 149.8 on clknet_2_1__f_core_clk by BUFx8_ASAP7_75t_L
+   u_lane_1/core_clk: +1.9 ps from the target 149.8, left
+   u_lane_2/core_clk: -14.6 ps from the target 149.8, now -14.6 from 149.8 on clknet_2_0__f_core_clk by BUFx8_ASAP7_75t_L
+   u_lane_3/core_clk: -0.1 ps from the target 149.8, left
 
-In r47 the lane pins end between 7.5 ps ahead of their target and 4.9 ps
+In r55 the lane pins end between 15.4 ps ahead of their target and 1.9 ps
 after it. ``u_lane_1`` and ``u_lane_3`` were within 5 ps and were left.
 ``u_lane_0`` and ``u_lane_2`` kept their net and buffer, as no nearby tree
 net or buffer size brought them closer. Where the lanes' registers see the
@@ -276,10 +280,11 @@ the mean at FF, and the release run r35 missed hold by 5.1 ps at
 ``scan_out[0]``. The ECO stage therefore repairs hold at the outputs of a
 clock that reaches the lanes with the lanes' offset at FF added, which it
 finds from the lanes' clock pins and the lane's latency at FF. In r36 that
-took two hold buffers. In r47 the lanes' registers come 12.4 ps after the
-top's mean at FF, and the repair took two hold buffers, on the paths to
-``scan_out[0]`` and ``scan_out[8]``. The worst flat hold slack at FF,
-4.9 ps, is not at an output but on a lane's own path (see `Lane partition`_).
+took two hold buffers. In r55 the lanes' registers come 3.4 ps after the
+top's mean at FF, no output fell short of hold with that offset, and the
+repair added no buffer. The worst flat hold slack at FF, 4.0 ps, is not at
+an output but on a path of the top's own, the one that also limits its
+sign-off (see `Lane partition`_).
 
 Crossings
 ~~~~~~~~~
@@ -341,7 +346,7 @@ line data itself crosses inside the buffer macros, which write on one clock
 and read on the other. Their timing view has no arc from ``wclk`` to
 ``rdata_out``, so no timed path crosses them, and a line is read only after
 its pointer has passed three flops of the reading clock. Sign-off's crossing
-check passed on the top (7 of 7 items, r47). It checks structure only, and
+check passed on the top (8 of 8 items, r55). It checks structure only, and
 the Gray coding is checked by the bench (*Testbenches*, "Top bench").
 
 Resets
@@ -444,8 +449,8 @@ them (*Testbenches*, "Top bench").
 Test mode and scan chains
 -------------------------
 
-The unit has full scan with the kit's SDFH flops, 43,109 of them on 18
-chains (r47). Only the eight flops of the four reset synchronizers are left
+The unit has full scan with the kit's SDFH flops, 43,116 of them on 18
+chains (r55). Only the eight flops of the four reset synchronizers are left
 off, since no scan flop in the kit has an asynchronous reset. The clock gates
 take ``scan_en`` as their test enable, so gated registers shift too.
 
@@ -482,13 +487,13 @@ inverted. No chain ends on the first flop of a synchronizer.
    * - chain
      - clock
      - lane chains
-     - length (flops, r47)
+     - length (flops, r55)
      - output
    * - 0
      - ``core_clk``
      - ``u_lane_0`` 0 and 1
-     - 2,591
-     - inverted
+     - 2,592
+     - true
    * - 1
      - ``core_clk``
      - ``u_lane_0`` 2 and 3
@@ -502,13 +507,13 @@ inverted. No chain ends on the first flop of a synchronizer.
    * - 3
      - ``core_clk``
      - ``u_lane_0`` 6 and 7
-     - 2,593
-     - inverted
+     - 2,594
+     - true
    * - 4
      - ``core_clk``
      - ``u_lane_1`` 0 and 1
-     - 2,591
-     - inverted
+     - 2,592
+     - true
    * - 5
      - ``core_clk``
      - ``u_lane_1`` 2 and 3
@@ -517,8 +522,8 @@ inverted. No chain ends on the first flop of a synchronizer.
    * - 6
      - ``core_clk``
      - ``u_lane_1`` 4 and 5
-     - 2,593
-     - inverted
+     - 2,594
+     - true
    * - 7
      - ``core_clk``
      - ``u_lane_1`` 6 and 7
@@ -532,8 +537,8 @@ inverted. No chain ends on the first flop of a synchronizer.
    * - 9
      - ``core_clk``
      - ``u_lane_2`` 2 and 3
-     - 2,593
-     - inverted
+     - 2,594
+     - true
    * - 10
      - ``core_clk``
      - ``u_lane_2`` 4 and 5
@@ -547,8 +552,8 @@ inverted. No chain ends on the first flop of a synchronizer.
    * - 12
      - ``core_clk``
      - ``u_lane_3`` 0 and 1
-     - 2,592
-     - true
+     - 2,593
+     - inverted
    * - 13
      - ``core_clk``
      - ``u_lane_3`` 2 and 3
@@ -562,8 +567,8 @@ inverted. No chain ends on the first flop of a synchronizer.
    * - 15
      - ``core_clk``
      - ``u_lane_3`` 6 and 7
-     - 2,593
-     - inverted
+     - 2,594
+     - true
    * - 16
      - ``mem_clk``
      -
@@ -575,7 +580,7 @@ inverted. No chain ends on the first flop of a synchronizer.
      - 814
      - true
 
-The lengths are those of the stitch report of r47 (``scan_chains.rpt`` of
+The lengths are those of the stitch report of r55 (``scan_chains.rpt`` of
 the build, written by ``flow/scan_stitch.tcl``) and include the lane chains
 below, which are the same in all four lanes.
 
@@ -591,7 +596,7 @@ below, which are the same in all four lanes.
      - 5
      - 6
      - 7
-   * - length (flops, r47)
+   * - length (flops, r55)
      - 1,125
      - 1,125
      - 1,126
@@ -602,10 +607,12 @@ below, which are the same in all four lanes.
      - 1,126
 
 The scan shift check simulated the routed netlists, and all chains returned
-their patterns (18 top chains and 8 lane chains, r47). The check and its
+their patterns (18 top chains and 8 lane chains, r55). The check and its
 conditions are described in *Project checks*, "Scan shift". Sign-off timed
-shift mode at 10 ns with 4.63 ns of setup slack at SS and 4.8 ps of hold
-slack at FF (r47).
+shift mode at 10 ns. The shift paths have 4.65 ns of setup slack at SS, and
+hold is met by 4.0 ps at FF (r55). The worst setup slack of that mode,
+73.5 ps at SS, is on the reset path from ``mem_rst_n`` to
+``u_mem_in_reset_sync``, whose 250 ps bound holds in both modes (r55).
 
 ``scan_en`` and ``scan_mode`` must be 0 in functional use, and ``scan_in``
 may then be tied to 0. They are meant to change only between shift and
@@ -632,11 +639,11 @@ Supplies
      - ``VDD``, ``VSS``
      - M9
      - 24 straps each over the die's whole height, at a pitch of 10.8 um
-       (r47)
+       (r55)
    * - ``valu_lane``
      - ``VDD``, ``VSS``
      - M6
-     - 90 shapes each (r47), met by the top's M7 straps at a pitch of
+     - 90 shapes each (r55), met by the top's M7 straps at a pitch of
        5.4 um
 
 Sign-off feeds the unit from the M9 straps alone. The supply is 0.7 V at
@@ -653,16 +660,16 @@ lane, fed from its M6 pins, and 2.0% at the top, fed from M9
      - ``VSS``
    * - lane, from its M6 pins
      - 1.0%
-     - 0.906% (r47)
-     - 0.894% (r47)
+     - 0.906% (r55)
+     - 0.894% (r55)
    * - top, from its M9 pins, with the lanes' power
      - 2.0%
-     - 0.995%, 6.96 mV, at ``u_lane_0`` (r47)
-     - 1.215%, 8.50 mV, at ``u_lane_2`` (r47)
+     - 0.995%, 6.96 mV, at ``u_lane_0`` (r55)
+     - 1.215%, 8.50 mV, at ``u_lane_2`` (r55)
    * - both
      - 3.0%
-     - 1.90% (r47)
-     - 2.11% (r47)
+     - 1.90% (r55)
+     - 2.11% (r55)
 
 The analysis is static, holds each M9 strap at the ideal supply over its
 whole length and takes the power of the workload run (``test=workload`` at
@@ -671,7 +678,7 @@ the M9 straps at the supply, and any drop in it comes on top. The sign-off
 configuration names no feed points. The top's grid step also lists feed
 points on the M9 straps every 48.3 um, sized for a planned 3.0 W/mm2 at 10 mA
 a point (``flow/valu_top/pdn.tcl``). Sign-off does not read them. The unit's
-measured 822.3 mW on 0.103 mm2 (r47) is 8.0 W/mm2, and it draws about 1.17 A
+measured 822.2 mW on 0.103 mm2 (r55) is 8.0 W/mm2, and it draws about 1.17 A
 on each net, far more than the listed points were sized for.
 
 .. list-table::
@@ -684,21 +691,21 @@ on each net, far more than the listed points were sized for.
    * - ``fakeregfile_64x64``, lane register file
      - 16 a lane, 64 in all
      - 1.5 mW each
-     - 143.1 mW of the lane's 172.3 mW (r47)
+     - 143.1 mW of the lane's 172.3 mW (r55)
    * - ``fakeregfile_64x64``, line buffer
      - 16
      - 1.0 mW each
-     - 119.2 mW of the top's own 133.0 mW (r47)
+     - 119.2 mW of the top's own 132.9 mW (r55)
 
-The unit takes 822.3 mW in all, the top's own 133.0 mW and 172.3 mW for
-each lane (r47). Sign-off counts a macro with what its timing view states
+The unit takes 822.2 mW in all, the top's own 132.9 mW and 172.3 mW for
+each lane (r55). Sign-off counts a macro with what its timing view states
 and the planned figure of ``[power] macro_mw`` in ``signoff/*.limits.toml``.
 The kit's register file is a stand-in, so power and drop are estimates.
 
 Lane partition
 --------------
 
-``valu_lane`` is 127.872 x 150.120 um (r47). It is hardened once, and the
+``valu_lane`` is 127.872 x 150.120 um (r55). It is hardened once, and the
 top places the same layout four times. All signal pins lie on one edge, the
 pin edge (north in the lane's frame), on M5, 0.024 um wide and 1.44 um deep.
 Each slice's quarter of ``ldw_data`` and ``std_data`` sits above its slice,
@@ -706,7 +713,7 @@ and the control pins take every third M5 track (0.144 um) in the middle of
 the edge. A band of 1.08 um along the pin edge is kept clear of the lane's
 own wires on M1 to M4 and M6, so the top's router can reach the pins there.
 Since this pin band came in (r13) the top routes onto the lane pins without
-a violation (0 in r47). The supply pins are on M6. The full port list is in
+a violation (0 in r55). The supply pins are on M6. The full port list is in
 *Grosbeak-VALU interface*, "Lane partition interface".
 
 .. list-table::
@@ -764,7 +771,7 @@ nothing outside, because the lane fans it out within the period. Outside
 shift mode the top does not check setup into the lanes' ``scan_in``, which
 no register reads while ``scan_en`` is 0.
 
-In the lane's sign-off of r47 its clock reaches its registers 245.6 ps
+In the lane's sign-off of r55 its clock reaches its registers 245.6 ps
 after its ``core_clk`` pin on average at SS (181.7 ps at TT, 146.0 ps at
 FF), its 639 port registers lie within 20.9 ps of that mean, and it has
 52.0 ps of setup slack at SS and 4.8 ps of hold slack at FF. The top's clock
@@ -774,7 +781,7 @@ writes (see `Lane clocks`_).
 The top is signed off with the lanes as their timing views. The unit is also
 timed flat, with the lanes' own netlists and parasitics in place of the
 views (``make check-flat-timing``, *Project checks*, "Flat timing"), and the
-release run repeats this check. Its worst slack over both clocks in r47, in
+release run repeats this check. Its worst slack over both clocks in r55, in
 ps:
 
 .. list-table::
@@ -786,19 +793,21 @@ ps:
      - setup at FF
      - hold at FF
    * - functional
-     - 35.9
-     - 13.1
-     - 171.5
-     - 4.9
+     - 55.1
+     - 11.9
+     - 195.4
+     - 4.0
    * - shift
-     - 4,635.9
-     - 13.1
-     - 4,815.3
-     - 4.9
+     - 4,648.6
+     - 11.9
+     - 4,809.8
+     - 4.0
 
-The worst hold path at FF ends in ``u_lane_1``, at the scan input of
-``gen_array[1].u_array.wide3[186]``, in both modes. It is the lane's own
-worst hold path, for which the lane's sign-off gives 4.8 ps (r47). The flow
+The worst hold path at FF ends in the top, at the scan input of
+``u_sequencer.u_scoreboard.count[123][3]``, in both modes. It is the top's
+own worst hold path, for which the top's sign-off gives the same 4.0 ps
+(r55). The worst setup path at SS in the functional mode ends in
+``u_lane_3``, at ``gen_array[0].u_array.sum4[63]``. The flow
 writes the lane's LEF and its Liberty views at SS, TT and FF, one corner per
 session, and the hand-off carries them.
 
@@ -827,7 +836,7 @@ session, and the hand-off carries them.
      - south, at y = 246.240
 
 The placement follows ``flow/valu_top/floorplan.tcl`` and the figures are
-those of r47. MX mirrors the north lanes top to bottom, so all four pin edges
+those of r55. MX mirrors the north lanes top to bottom, so all four pin edges
 face the spine and the slices keep their west to east order. The west and
 east lanes stand 4.32 um apart, which keeps the east lanes on the M5 tracks
 and the sites (0.432 um). The spine is the 96.12 um between the lanes' pin
@@ -860,20 +869,28 @@ design. These are known limits of the kit and the method, not misses:
 The table holds the rows of ``signoff/pending``. The stage margins compare
 the timing that each stage of the flow works with against sign-off's
 extraction, so they bear on the flow and not on the delivered layout. Every
-stage of the lane, and the top's synthesis, floorplan, placement and global
-route, are within their margins (r47). At the top their worst endpoints
-read 5.6 ps more slack than extraction at synthesis (margin 75 ps),
-29.5 ps at the floorplan (75 ps), 27.1 ps at placement (37 ps) and 5.7 ps
-at global route (20 ps). The row left is the top's clock tree stage. On its
+stage of both levels is within its margin (r55). At the top the worst
+endpoints read 11.4 ps less slack than extraction at synthesis (margin
+75 ps), 7.9 ps more at the floorplan (75 ps), 1.5 ps less at placement
+(37 ps), 25.5 ps more at the clock tree (30 ps) and 7.9 ps more at global
+route (20 ps). The clock tree stage comes closest to its margin. On its
 routes the global-route stage's design repair buffers nets that are long
 or run into or over the lanes, which the placement's estimates do not show.
 The tree stage times on those estimates, so it sees more slack than
-extraction finds on paths that later get such buffers. Two of them lie on
-the path to ``u_reduce.half_data[20]``, on the reduction's select net and a
-48 um wire in the spine (r45, whose layout r47 shares). The check that
-compares the flow's wire calibration with extraction layer by layer
-(*Project checks*, "Wire R and C") finds every layer of the lane within
-2.4% and every layer of the top within 2.2% (r47).
+extraction finds on paths that later get such buffers. In r47 this left it
+41.8 ps over extraction at ``u_reduce.half_data[20]``, past its margin. Its
+worst endpoint on the layout of r52 is
+``u_sequencer.u_scoreboard.count[2][4]``, at 25.5 ps (r55).
+
+The check that compares the flow's wire calibration with extraction layer by
+layer (*Project checks*, "Wire R and C") finds every layer of the lane
+within 2.4% (r55). At the top every layer but M7 is within 2.0%. The
+calibration's M7 capacitance reads 3.6% above the top's extraction with a
+fit error of 1.33%, so it is within 5% only without twice the fit error,
+which the check reports as undecided (r55). The top's calibration was fitted
+on r25 and r26. The calibrations fitted on r52, alone and with r53, opened
+the tree stage's margin again on the layouts built with them (r53 and r54),
+so the release keeps the old calibration and lists M7 as open.
 
 .. list-table::
    :header-rows: 1
@@ -881,14 +898,15 @@ compares the flow's wire calibration with extraction layer by layer
    * - key
      - open item
      - run
-   * - ``check_margins_valu_top_cts``
-     - the clock tree stage exceeds the extracted slack by more than 30 ps at
-       1 of its 1,000 worst endpoints, 41.8 ps at
-       ``u_reduce.half_data[20]`` (103.3 ps against 61.5 ps)
-     - r47
    * - ``flow_valu_top_place_setup_core_clk``
-     - placed timing on the placement's estimates misses zero by 12.1 ps at
-       21 endpoints of the reduction, within the specification's bound of
-       about 5% of the period (37 ps) but short of the project's own check;
-       the delivered layout meets setup by 42.6 ps at SS
-     - r47
+     - placed timing on the placement's estimates misses zero by 3.1 ps at
+       2 endpoints (``op_data[39]`` to ``u_dispatch.d_overlap[2]`` and
+       ``[1]``), within the specification's bound of about 5% of the period
+       (37 ps) but short of the project's own check. The delivered layout
+       meets setup by 53.1 ps at SS.
+     - r55
+   * - ``check_rc_valu_top_capacitance``
+     - the calibration's M7 capacitance is 3.6% above the top's extraction
+       (0.15649 against 0.15104 fF/um on 1,823 nets) with a fit error of
+       1.33%, which the check reports as undecided
+     - r55

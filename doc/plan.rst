@@ -323,18 +323,18 @@ Size
 
 ``LANE_ARRAYS`` was set at the first synthesis of both levels (run r01 in
 ``runs/``). With two arrays a lane synthesizes to 59,910 cells and the top
-to 28,114 (r47), so the unit is about 268,000 cells before layout. One
+to 28,116 (r55), so the unit is about 268,000 cells before layout. One
 array a lane would give about 42,000 cells a lane and 200,000 for the unit,
 far from the target, so ``LANE_ARRAYS`` is 2.
 
 The plan first expected the clock trees, repair buffers, taps and tie cells
 to bring the unit to about 315,000 placed instances, and counted no timing
-repair. The release run r47 measures 341,013 placed instances and 361,870
+repair. The release run r55 measures 341,031 placed instances and 361,296
 after the ECO stage, with each lane counted four times (``make
 count-cells``). A lane grows from 59,910 to 78,829 instances, of which
 11,747 are timing buffers, 2,837 hold buffers and 3,438 taps, and the top
-from 28,114 to 46,558, of which 8,571 are timing buffers, 3,475 design
-repair buffers (slew, load and wire length) and 1,937 hold buffers
+from 28,116 to 45,984, of which 8,672 are timing buffers, 2,714 design
+repair buffers (slew, load and wire length) and 2,060 hold buffers
 (``runs/r14_calibration_hold_and_size.rst`` breaks each level down by class
 and traces the buffers to their causes). Every level stays well under the
 110,000 cells that one sign-off run can take.

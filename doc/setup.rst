@@ -110,7 +110,7 @@ level to the cap. A cell is swapped only where its paths keep 65 ps of setup
 slack (``settings(eco,vt_margin)``). The swap comes after global route, the
 last stage that the stage margins judge, and with 30 ps it took lane paths
 that global route had at 83 ps down to 33 ps, past the clock tree and
-placement margins (r16). With 65 ps the lane's SLVT share ends at 24.4% (r47).
+placement margins (r16). With 65 ps the lane's SLVT share ends at 24.4% (r55).
 
 Routing layers
 --------------
